@@ -1,0 +1,405 @@
+cwd_rx interface
+================
+
+This page describes what is seen at the ports and in the registers of
+cwd_rx, in enough detail to write a testbench from it. The arithmetic of the
+data path is in the specification (:doc:`specification`). Both pages use the
+same names as the RTL.
+
+Ports
+-----
+
+Every port is on the south edge. Widths are for ``ELEMENTS`` = 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 142.86 MHz, the AFE modulator clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     -
+     - fabric reset, active low
+   * - ``afe_bit``
+     - in
+     - ELEMENTS
+     - core
+     - one sigma-delta bit per receive element and core cycle
+   * - ``afe_enable``
+     - in
+     - 1
+     - core
+     - acquisition enable from the AFE sequencer
+   * - ``out_data``
+     - out
+     - 48
+     - core
+     - output word
+   * - ``out_tag``
+     - out
+     - 1
+     - core
+     - 0 for a sample, 1 for a read response or a marker
+   * - ``out_valid``
+     - out
+     - 1
+     - core
+     - output word valid
+   * - ``out_ready``
+     - in
+     - 1
+     - core
+     - the uplink takes the word
+   * - ``cmd_data``
+     - in
+     - 16
+     - fabric
+     - command word
+   * - ``cmd_valid``
+     - in
+     - 1
+     - fabric
+     - command word valid
+   * - ``cmd_ready``
+     - out
+     - 1
+     - fabric
+     - cwd_rx takes the word
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode, static; 0 in normal operation
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - scan chain inputs (chain 7 is on ``fabric_clk``)
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - scan chain outputs
+
+``scan_en`` and ``scan_mode`` must be 0 in normal operation. Everything below
+assumes so.
+
+Pin order
+---------
+
+All pins are on the south edge, placed west to east in the order of the two
+lists below, followed by the remaining pins. The pin script reads the lists
+from ``flow/pins_afe.txt`` and ``flow/pins_uplink.txt``, so this table and
+those files must agree.
+
+AFE list. The AFE delivers its channels interleaved, so the bitstream pins run
+``afe_bit[0]``, ``afe_bit[16]``, ``afe_bit[1]``, ``afe_bit[17]`` and so on to
+``afe_bit[15]``, ``afe_bit[31]``, followed by ``afe_enable`` and ``core_clk``.
+
+Uplink packetizer list, east of the AFE list: ``out_data[0]`` to
+``out_data[47]``, ``out_tag``, ``out_valid``, ``out_ready``, then
+``cmd_data[0]`` to ``cmd_data[15]``, ``cmd_valid``, ``cmd_ready``.
+
+Remaining pins, east of the uplink list: ``fabric_clk``, ``core_rst_n``,
+``fabric_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[0]`` to
+``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``.
+
+Bitstream input
+---------------
+
+On every ``core_clk`` rising edge cwd_rx samples ``afe_bit`` and
+``afe_enable`` together. A bit is accepted when ``afe_enable`` was 1 at the
+same edge. Bits sampled with ``afe_enable`` at 0 are discarded, and the whole
+data path holds its state, so the output depends only on the sequence of
+accepted bits and never on where the enable dropped. Accepted bits are
+numbered n = 0, 1, 2 ... from the end of a core reset, and the bits with n from
+2048m to 2048m + 2047 form frame m.
+
+Output stream
+-------------
+
+``out_valid``, ``out_data`` and ``out_tag`` follow the usual valid/ready rule.
+A word is transferred on a ``core_clk`` edge where ``out_valid`` and
+``out_ready`` are both 1. Once ``out_valid`` is 1, the word and its tag stay
+unchanged until the transfer. ``out_ready`` may change at any time.
+
+.. list-table:: Output words
+   :header-rows: 1
+
+   * - Word
+     - ``out_tag``
+     - ``out_data[47:40]``
+     - ``out_data[39:0]``
+   * - sample m
+     - 0
+     - I[23:16]
+     - ``out_data[47:24]`` = I, ``out_data[23:0]`` = Q, both two's complement
+   * - read response
+     - 1
+     - 0x01
+     - ``[39:28]`` = 0, ``[27:16]`` = register address, ``[15:0]`` = data
+   * - marker
+     - 1
+     - 0x02
+     - 0
+
+Samples leave in the order in which they were made, without gaps except for
+samples dropped at a full buffer (see below). A marker means that the next
+sample (the next word with ``out_tag`` = 0) is the first one made with
+configuration that was written since the previous marker. Read responses leave
+in the order of their requests.
+
+Order at the output. When the output register is empty or its word is being
+transferred, the next word is chosen as follows:
+
+1. a pending read response, if any;
+2. otherwise the marker of the next sample, if that sample carries one and the
+   marker has not been sent yet;
+3. otherwise the next sample.
+
+A read response can therefore come between a marker and its sample. The
+uplink must apply a marker to the next untagged word, not to the next word.
+
+Output buffer. Samples wait in the output buffer while the uplink is busy. The
+buffer holds at most 256 samples. A sample counts from the cycle in which it is
+written until its transfer on the output ports, so the sample on ``out_data``
+is one of the 256. A sample that arrives while 256 are held is dropped and
+STATUS.OVERFLOW is set, even if a transfer completes in the same cycle. If the
+dropped sample carried a marker, the marker passes to the next sample that is
+stored.
+
+Command stream
+--------------
+
+The command stream carries 16-bit words on ``fabric_clk``. A word is
+transferred on a ``fabric_clk`` edge where ``cmd_valid`` and ``cmd_ready`` are
+both 1. Bit 15 of every word tells headers from payload words.
+
+.. list-table:: Command words
+   :header-rows: 1
+
+   * - Word
+     - ``[15]``
+     - ``[14]``
+     - ``[13:12]``
+     - ``[11:0]``
+   * - header
+     - 1
+     - 1 read, 0 write
+     - ignored
+     - register address
+   * - payload
+     - 0
+     - ignored
+     - ignored
+     - ``[11:8]`` ignored, ``[7:0]`` one byte
+
+A read packet is one header. A write packet is a header followed by two
+payload words: the first carries bits 15:8 of the value and the second bits
+7:0. The write takes effect when its second payload word is decoded.
+
+Framing rules:
+
+- A payload word where a header is expected is discarded.
+- A header that arrives before a write packet is complete drops the incomplete
+  packet and starts a new one.
+- After a reset of either domain the decoder expects a header, so payload
+  words left over from an interrupted packet are discarded.
+
+Words that cwd_rx has taken pass through an 8-word FIFO into the core domain
+and are decoded there in order. ``cmd_ready`` is 0 while that FIFO is full,
+while either domain is in reset and while the command path clears after a
+reset. The FIFO fills when the decoder waits, which it does while a read
+response waits for the output or a coefficient access waits for an idle cycle
+of the coefficient bank.
+
+Registers
+---------
+
+Registers are 16 bits wide. Reads of unlisted addresses return 0, and writes to
+them are ignored, as are writes to read-only registers.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000 to 0x0FF
+     - COEF
+     - read/write
+     - kept
+     - coefficient word ``addr[4:0]`` of set ``addr[7:5]``, two's complement
+       Q1.15
+   * - 0x100
+     - CTRL
+     - read/write
+     - 0
+     - ``[2:0]`` COEF_SET, the coefficient set in use
+   * - 0x101
+     - INC_LO
+     - read/write
+     - 0
+     - ``[15:0]`` low half of the NCO increment
+   * - 0x102
+     - INC_HI
+     - read/write
+     - 0
+     - ``[15:0]`` high half of the NCO increment; writing it commits both
+       halves
+   * - 0x103
+     - DC_CFG
+     - read/write
+     - 0x0C04
+     - ``[4:0]`` K_MIN, ``[12:8]`` K_MAX
+   * - 0x104
+     - DC_CLEAR
+     - write
+     - 0
+     - any write requests a clear of the DC-offset loop; reads 0
+   * - 0x105
+     - STATUS
+     - read, write 1 to clear
+     - 0
+     - ``[0]`` OVERFLOW, sticky
+   * - 0x106
+     - LEVEL
+     - read
+     - 0
+     - ``[8:0]`` samples held in the output buffer
+   * - 0x107
+     - DC_K
+     - read
+     - K_MIN
+     - ``[4:0]`` the DC loop's present k
+   * - 0x200 to 0x21F
+     - STEER
+     - read/write
+     - 0
+     - ``[7:0]`` steering phase of element ``addr[4:0]``
+
+A read returns the last value written (for CTRL, INC_LO, INC_HI, DC_CFG and
+STEER), not the value in use. Fields outside those listed read 0.
+
+K_MIN and K_MAX values above 16 are taken as 16. If K_MIN is above K_MAX, K_MAX
+is taken as K_MIN. DC_CFG reads back what was written.
+
+Configuration and markers
+-------------------------
+
+CTRL, INC_HI, DC_CFG, DC_CLEAR and STEER hold configuration that the data path
+reads. A write to one of them is held and applied at the next frame boundary,
+that is, on the first accepted bit of the next frame. A write that arrives
+before the first accepted bit of a frame (for example after reset, before
+acquisition starts) applies to that frame. Every write applied at the boundary
+of frame m gives one marker before sample m, however many writes it applies.
+
+Which frame a write lands in depends on when it crosses from the fabric
+domain, so a testbench must align on the markers and not on timing. Sample m is
+the first sample whose inputs include bits of frame m.
+
+A write to INC_LO alone changes nothing in the data path. It is held until the
+next INC_HI write, which commits the two halves together, so the data path
+never sees a mixed increment.
+
+Coefficient words can be written and read at any time, also during
+acquisition. A write to the set in use mixes old and new coefficients in the
+outputs that it meets, and the result is not defined. A set that was never
+written gives undefined outputs.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - INC_LO written, then INC_HI
+     - the new increment applies at one boundary, both halves together
+   * - INC_LO written twice before INC_HI
+     - the second value is used
+   * - several configuration writes before one boundary
+     - all apply at that boundary, the last write of each register wins, and
+       one marker is sent
+   * - COEF_SET changed during acquisition
+     - each half-band output uses the set in use for the frame of its newest
+       input; the change is seen at the marker
+   * - DC_CLEAR while the enable is low
+     - held, and applied at the next boundary (d = 0, k = K_MIN)
+   * - overflow and a write of 1 to OVERFLOW in one cycle
+     - OVERFLOW stays 1 (set wins)
+   * - read response and sample ready in one cycle
+     - the response goes first
+   * - sample arrives at a full buffer while a transfer completes
+     - the sample is dropped and OVERFLOW is set
+   * - engine and command access the coefficient bank in one cycle
+     - the engine goes first; the command waits for a cycle without an engine
+       access, frozen cycles included
+
+Resets
+------
+
+Each reset is active low and may start at any time. Its minimum length is
+given in the table. A shorter pulse may be missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - data path, configuration registers, output buffer contents, overflow,
+       decoder state, command FIFO contents
+     - coefficient bank contents
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles
+     - command FIFO contents, decoder state (through the clear)
+     - everything in the core domain
+
+The core reset takes effect two ``core_clk`` edges after ``core_rst_n`` falls
+and ends two edges after it rises, because both its assertion and its release
+pass through a synchronizer. Synchronizing the assertion keeps the pins of the
+coefficient bank still when the reset starts, so a write in progress either
+completes or is cancelled, and never lands at another address. The fabric reset
+takes effect at once and ends two ``fabric_clk`` edges after ``fabric_rst_n``
+rises.
+
+A reset of either domain clears the command path. ``cmd_ready`` is 0 while the
+fabric domain is in reset, from at most three ``fabric_clk`` edges after the
+core domain enters reset, and until the clear that follows either reset has
+completed, which takes at most 12 ``fabric_clk`` cycles after both resets have
+ended. Words taken before the reset and not yet decoded are discarded.
+
+``out_valid`` is 0 while the core domain is in reset, and a word that was on
+the output is lost. The first sample after a core reset is sample 0 of the new
+acquisition.

@@ -1,0 +1,342 @@
+cwd_rx specification
+====================
+
+cwd_rx is the continuous-wave Doppler receive path of the ultrasound ASIC. In
+CW mode the 64-element probe splits into 32 transmit and 32 receive elements,
+and cwd_rx takes the 32 sigma-delta bitstreams of the receive half. It mixes
+each element with a steered NCO phase, sums the elements into one complex
+baseband stream, decimates it by 2,048 in a CIC filter and five half-band
+stages, removes stationary clutter with a DC-offset loop and buffers the
+result for the uplink. It is the chip's only CW path.
+
+The block is one flat layout in IHP SG13G2 with four SRAM macros, about 31,000
+standard cells, closed at 7.0 ns at the slow corner (1.08 V, 125 C). The ports,
+the register map, the word formats and the outcome of every collision are in
+:doc:`interface`. This page gives the arithmetic, the pipeline, the clocking
+and the physical plan. The reference model in ``model/`` follows this page bit
+for bit.
+
+Data path
+---------
+
+Every arithmetic step below is exact integer arithmetic. Two helper functions
+are used throughout.
+
+``rne(v, s)``
+   v divided by 2^s, rounded to the nearest integer, ties to the even integer.
+
+``sat24(v)``
+   v limited to the range -2^23 to 2^23 - 1.
+
+Accepted bits
+~~~~~~~~~~~~~
+
+The data path sees only accepted bits (bits sampled with ``afe_enable`` at 1,
+see :doc:`interface`). Let b_e(n) be the n-th accepted bit of element e, and
+s_e(n) = 2 b_e(n) - 1, so a 1 bit counts as +1 and a 0 bit as -1. Frame m is
+the bits with n from 2048m to 2048m + 2047. Configuration changes apply at a
+frame boundary, so every quantity below that depends on configuration uses the
+value in force for the frame of the bit or sample concerned.
+
+NCO and steering
+~~~~~~~~~~~~~~~~
+
+One 32-bit phase is shared by all elements. It starts at 0 after a core reset
+and advances by the increment once per accepted bit:
+
+   phase(0) = 0, phase(n + 1) = (phase(n) + INC(n)) mod 2^32
+
+where INC(n) is the increment in force for the frame of bit n. Element e reads
+its tables at the address
+
+   a_e(n) = (phase(n)[31:24] + STEER_e) mod 256
+
+The tables hold C(a) = round(255 cos(2 pi a / 256)) and S(a) = round(255 sin(2
+pi a / 256)). No value is a tie, and the magnitude never exceeds 255, so the
+values and their negatives fit in 9 bits. The RTL keeps one quarter wave (65
+entries) and folds the address, which gives the same values.
+
+Mixing and adder trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each element multiplies its bit by the tables, which is a negation on a 0
+bit. We mix with exp(-j phase), so Q takes the negative sine:
+
+   i_e(n) = s_e(n) C(a_e(n)),  q_e(n) = -s_e(n) S(a_e(n))
+
+An input tone above the NCO frequency therefore gives a positive baseband
+frequency, so the phase of (I, Q) increases from sample to sample. The two
+adder trees sum all elements:
+
+   u_I(n) = sum over e of i_e(n),  u_Q(n) = sum over e of q_e(n)
+
+With |C|, |S| at most 255 the sums lie within +-8,160 and fit 14 bits.
+
+CIC
+~~~
+
+A fifth-order CIC filter with decimation 64 and differential delay 1
+integrates u in five 44-bit integrators and takes five combs at the low rate.
+Its gain is 64^5 = 2^30, so a 14-bit input needs exactly 44 bits, and the
+wrap-around of the integrators cancels in the combs. CIC output i is
+
+   v(i) = sum over k = 0 .. 315 of g(k) u(64i + 63 - k)
+
+where g is the impulse response of the five cascaded 64-sample boxcars, and u
+of a negative index is 0. It is narrowed to 24 bits:
+
+   c(i) = sat24(rne(v(i), 20))
+
+A full-scale input (all ones at increment 0, so every element adds 255) gives
+c = 8,160 x 2^10 = 8,355,840, just inside 24 bits.
+
+Half-band stages
+~~~~~~~~~~~~~~~~
+
+Five stages follow, each decimating by 2. Stage 1 takes x_1 = c, and stage s
++ 1 takes the output of stage s. Stage s has N_s taps h_s(0) .. h_s(N_s - 1),
+symmetric (h_s(t) = h_s(N_s - 1 - t)), and its output j is
+
+   y_s(j) = sat24(rne(sum over t of h_s(t) x_s(2j + 1 - t), 15))
+
+where x_s of a negative index is 0. So every delay line starts from zeros
+after a core reset. The coefficients are 16-bit two's complement (Q1.15), the
+sum is accumulated in 48 bits, and a pair of symmetric samples is added before
+the multiply, which needs 25 bits.
+
+.. list-table:: Tap allocation in the 32 words of a set
+   :header-rows: 1
+
+   * - Stage
+     - Input rate
+     - Taps N_s
+     - Unique words U_s
+     - Words
+   * - 1
+     - 2.232 MS/s
+     - 7
+     - 4
+     - 0 to 3
+   * - 2
+     - 1.116 MS/s
+     - 7
+     - 4
+     - 4 to 7
+   * - 3
+     - 558 kS/s
+     - 11
+     - 6
+     - 8 to 13
+   * - 4
+     - 279 kS/s
+     - 11
+     - 6
+     - 14 to 19
+   * - 5
+     - 139.5 kS/s
+     - 23
+     - 12
+     - 20 to 31
+
+Word w of stage s holds h_s(w - first word of s), from the outer tap to the
+centre tap, so the last word of a stage is its centre tap. Stage 5 output j is
+output sample j. Its newest input bit is 2048j + 2047, so sample m is the first
+sample that contains bits of frame m.
+
+The coefficient set in use for a half-band output is the one in force for the
+frame of its newest input bit. A set change therefore takes effect in every
+stage at the marker.
+
+DC-offset loop
+~~~~~~~~~~~~~~
+
+The loop keeps an estimate d_I, d_Q for each channel, with 24 integer and 16
+fraction bits (40 bits), and one shared step exponent k. For each stage-5
+output x (I and Q alike):
+
+   y = sat24(rne(2^16 x - d, 16)),  d := d + 2^(16 - k) y
+
+y is written to the output buffer. d is limited to 40 bits, which it cannot
+leave, because each step moves it towards x. With k at most 16 the update is
+exact. The step exponent adapts:
+
+- after a core reset and at a DC clear, d_I = d_Q = 0, k = K_MIN and the step
+  count is 0;
+- after each sample the step count rises by 1; when it reaches 16 and k is
+  below K_MAX, k rises by 1 and the count returns to 0;
+- when new bounds apply, k is limited to the range K_MIN .. K_MAX and the count
+  returns to 0.
+
+A clear or new bounds applied at the boundary of frame m act before sample m.
+K_MIN and K_MAX are limited as :doc:`interface` says.
+
+Coefficient design
+------------------
+
+The model designs the eight coefficient sets by windowed sinc with a Hamming
+window, normalizes each filter to unit DC gain and quantizes to Q1.15. Each
+filter's quantized taps then sum to exactly 32,768: the rounding error, which
+is a count or two, is moved onto the centre tap. The model checks that sum and
+the impulse response (an impulse into the model's own filter returns the
+coefficient list in order) for each set.
+
+Sets differ only in stage 5, which sets the velocity scale:
+
+- stages 1 to 4 are half-band filters (cutoff 0.25 of the stage's input rate)
+  in every set;
+- stage 5 of set v has cutoff fc_v = 0.25 - 0.02 v of its input rate, so set 0
+  is also half-band and set 7 passes the narrowest band.
+
+The final passband of set 0 is 0.25 of the output rate (17.4 kHz). The band
+that each stage folds onto that passband must be rejected by at least 35 dB,
+counting the CIC and the earlier stages. The model computes the rejection of
+every stage for every set and fails when one is short. Its figures are in
+``tests/cases/coefficients.txt``.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: Registers from the bitstream port to the CIC
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - port registers of the bits and of the enable (not gated)
+   * - 2
+     - lane product, cosine and sine, negated on a 0 bit
+   * - 3
+     - adder trees after level 2
+   * - 4
+     - adder trees after level 4
+   * - 5
+     - adder trees after level 5, at the CIC input
+   * - 6
+     - first integrator
+
+A bit sampled at edge 1 reaches the CIC input register at edge 5 if the enable
+stays high, which is 5 cycles against the limit of 8 that the transmit
+beamformer's phase reference assumes. An RTL assertion in ``cwd_rx`` checks
+this on every run.
+
+The NCO runs ahead of the bitstream by the depth of its broadcast pipeline, so
+that pipeline adds no latency. Tree pairs follow the physical order of the
+lanes on the south edge (the AFE channel order), not the channel number, so
+every level adds neighbours and the tree converges toward the CIC.
+
+Throughput
+~~~~~~~~~~
+
+Each frame of 2,048 accepted bits gives exactly one sample, so the output rate
+is one complex sample per 2,048 enabled cycles, 69.75 kS/s with the enable
+always high. The half-band engine produces 16, 8, 4, 2 and 1 outputs of the
+five stages per frame. A stage output takes U_s terms in each of the I and Q
+engines, one term a cycle, plus the pipeline, so a frame needs about 200 busy
+cycles against 2,048 available.
+
+Freeze
+~~~~~~
+
+``afe_enable`` is registered at the port. From the next edge, a registered 0
+stops every data path register from the lane products to the output buffer's
+write side, the NCO accumulator and its broadcast copies included. The freeze
+uses clock gates (``cwd_clock_gate``, around the kit's sg13g2_slgcp_1), one for
+each lane and a few for each later unit, so the registered enable drives about
+50 gate enables and not thousands of flops, and the CIC integrators keep a
+plain adder loop with no enable multiplexer. The half-band engine masks its
+SRAM accesses with the same enable, and a read in flight is held through a
+freeze. The command side, the coefficient bank's command port and the output
+stream are never frozen.
+
+Configuration apply
+~~~~~~~~~~~~~~~~~~~
+
+Configuration written by command goes into shadow registers and applies at the
+next frame boundary, counted in accepted bits (see :doc:`interface`). The
+front end applies the increment and the steering on the first bit of the
+frame. The coefficient set, the DC bounds, a pending DC clear and the marker
+flag travel with the samples as a tag: every CIC output carries the set and
+bounds of its frame, and the first CIC output of a frame carries the clear and
+marker flags. A half-band output takes the tag of its newest input pair, flags
+ORed over the pair, so sample m carries the tag of frame m to the DC loop and
+the output buffer. A marker flag is kept beside each buffer entry, and the
+output stage sends the marker just before that entry.
+
+Each lane holds its own shadow and active steering registers. A steering write
+travels to the lanes over a pipelined bus, and the apply pulse travels in the
+NCO's broadcast pipeline, so no single-cycle path runs from the command logic
+to the lanes, and all lanes switch on the same bit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - state bank I and Q
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - delay lines, two consecutive 24-bit samples a word, one 32-word region
+       for each stage
+   * - coefficient bank
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - eight sets of 32 words
+   * - output buffer
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 256 samples, {I, Q}
+
+Each macro sits behind a wrapper (``cwd_sram_256x48``, ``cwd_sram_256x16``)
+that ties A_DLY high, holds the BIST pins inactive and the bit mask open, and
+holds the macro's enable low in scan mode, so shifting never writes a memory.
+Read data leaves a macro 5.3 ns after the clock at the slow corner, so it is
+registered at the pins with no logic in between.
+
+A stage's delay line starts from zeros after a core reset. The engine keeps a
+count of the words written to each stage's region since reset and reads 0 for
+a word that has not been written, so the banks need no clearing and their
+contents after power-up or a reset never reach the output.
+
+The coefficient bank keeps its contents through a core reset. Its address,
+data and write enable come from registers without reset, so a reset that
+starts during a write can only cancel it, and the core reset's assertion is
+synchronized (see :doc:`interface`).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``core_clk``
+     - 7.000 ns (142.86 MHz), 40 ns in shift
+     - everything except the command write side
+   * - ``fabric_clk``
+     - 20.0 ns, 40 ns in shift
+     - command input and the write side of the command FIFO
+
+The clocks are asynchronous. The only crossings are the command FIFO (Gray
+pointers, two-stage synchronizers), the clear request and acknowledge of the
+command path, and the reset synchronizers. Read responses return on the output
+stream in the core domain.
+
+The core reset is synchronized on both edges, and the fabric reset is
+asserted at once and released through a two-stage synchronizer. In scan mode
+(``scan_mode`` = 1) both synchronizers are bypassed, so resets come straight
+from the ports and shifting never resets a flop. The behaviour of each reset,
+its minimum length and the clear of the command path are in
+:doc:`interface`.
+
+Test
+----
+
+Full scan with 8 chains: 7 balanced chains on ``core_clk`` and chain 7 on
+``fabric_clk``, so no chain crosses clock domains. In the ``shift`` mode only
+``scan_mode`` is held by case analysis, and ``scan_en`` is a timed input at
+40 ns, so its buffer tree is built and timed. Flops are swapped for scan flops
+after the floorplan and stitched by location after global placement. No chain
+ends on a synchronizer's first stage. The SRAMs are not tested by scan.
