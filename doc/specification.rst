@@ -168,7 +168,13 @@ exact. The step exponent adapts:
   returns to 0.
 
 A clear or new bounds applied at the boundary of frame m act before sample m.
-K_MIN and K_MAX are limited as :doc:`interface` says.
+When both apply at one boundary, the bounds come first and then the clear, so
+k restarts at the new K_MIN. After a core reset k is 4, the reset value of
+K_MIN. K_MIN and K_MAX are limited as :doc:`interface` says.
+
+A step input makes every half-band stage overshoot by about 1%, so a
+full-scale step (all ones) saturates each stage's output for a few samples.
+That is the intended sat24 behaviour.
 
 Coefficient design
 ------------------

@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by reading only. Each
+row gives a case that broke the plan, how bad it was, what the design does
+about it, and the test or run that shows it. Rows marked open have no covering
+test or run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - After a core reset the state banks hold old or random words. The first
+       outputs of every stage read them, and the DC loop keeps the error for
+       about 2^k samples, so a netlist started from random state disagrees
+       with the model while RTL passes.
+     - Every delay line starts from zeros. The engine counts the words written
+       to each region since reset and reads 0 for the others. The model
+       starts from zero history.
+     - bench run ``resets`` (core reset in mid-stream, then bit-exact
+       samples); sign-off gate-level runs from random starts and all ones
+   * - DR-2
+     - high
+     - The NCO kept running while the data path froze, so a stall of one
+       cycle shifted the phase of every later bit.
+     - The phase counts accepted bits. The accumulator and its broadcast
+       copies sit behind the same clock gates as the lane products.
+     - bench run ``workload`` (enable low for 10% of cycles, bit-exact)
+   * - DR-3
+     - high
+     - A fabric reset between a header and its data left the core decoder
+       expecting data, so every later packet was misframed.
+     - A reset of either domain clears the command path by request and
+       acknowledge, and bit 15 of every word marks a header.
+     - bench run ``resets`` (reset at each word of a packet and in each cycle
+       of a FIFO transfer, access in the first cycle after)
+   * - DR-4
+     - medium
+     - A configuration write reaches the core one cycle earlier or later in
+       RTL than in the netlist, so no single model matches both.
+     - Configuration goes to shadow registers and applies at the next frame
+       boundary, and a marker word shows the first sample made with it.
+     - bench run ``config``
+   * - DR-5
+     - medium
+     - The coefficient bank is shared by the frozen engine and the command
+       port. A command read during a freeze could land in the engine's
+       pipeline, and an engine read could be lost across a freeze.
+     - Engine reads in flight are held through a freeze, and command reads
+       have their own capture register and use any cycle without an engine
+       access.
+     - bench runs ``workload`` and ``commands`` (coefficient reads during
+       acquisition)
+   * - DR-6
+     - medium
+     - A DC clear sent while the enable is low met a stopped clock and was
+       lost.
+     - Clears are held until the next frame boundary and travel with the
+       samples.
+     - bench run ``config`` (clear during a long enable-low period)
+   * - DR-7
+     - medium
+     - Collisions on one register or resource had no stated outcome.
+     - The collision table in the interface page gives each outcome.
+     - bench runs ``config`` and ``overflow``
+   * - DR-8
+     - medium
+     - With scan_en held by case analysis in both modes, its buffer tree was
+       never built or timed.
+     - In shift only scan_mode is held. scan_en is a timed input.
+     - sign-off timing in ``shift`` (open until the first whole sign-off run)
+   * - DR-9
+     - medium
+     - The outline was sized from the area before scan insertion, so placement
+       would start near 57%.
+     - The outline is sized from the netlist with scan flops and clock gates
+       in.
+     - the floorplan check in CI
+   * - DR-10
+     - low
+     - With k = 17 a step of one LSB is lost, and the loop drifts.
+     - k is limited to 16.
+     - bench run ``kbounds``
+   * - DR-11
+     - low
+     - A table scaled to 256 overflows the 9-bit product and the 14-bit sum.
+     - Table values are at most 255.
+     - bench run ``full_scale``
+   * - DR-12
+     - low
+     - The sample dropped at a full buffer depended on the order of a read and
+       a write in one cycle.
+     - The capacity counts the sample on the output, and a sample arriving at
+       256 is dropped even if a transfer completes in that cycle.
+     - bench run ``overflow``
+   * - DR-13
+     - medium
+     - Steering registers in the command block put a 1.4 mm single-cycle path
+       between the command logic and the lanes.
+     - Each lane holds its own shadow and active steering, fed by a pipelined
+       bus.
+     - placed timing of the lane paths
+   * - DR-14
+     - low
+     - Scan shift drives random enables into the macros and overwrites the
+       coefficient sets.
+     - The wrappers hold the macros disabled in scan mode.
+     - scan shift simulation, then a coefficient read-back (open until the
+       chains are stitched)
+
+The first review also left points for the specification to settle, which it
+now does: the alias rejection that each stage must reach (35 dB, counting the
+CIC), the quantized coefficient sum (exactly 32,768, with the rounding error
+moved to the centre tap), the sign of Q (mixing with exp(-j phase), checked
+against a tone of known direction in the ``tone_pass`` run), the SRAM input
+hold at the fast corner (a hold margin in the flow and early SRAM clocks,
+checked at sign-off), and a core reset during a coefficient write (see R2-3).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - With 200 samples buffered, a marker merged at the output like a read
+       response leaves ahead of them, so the uplink takes 2.9 ms of the old
+       beam for the new one.
+     - One marker flag is kept beside each buffer entry and written with the
+       sample. The marker is sent just before that entry, and passes to the
+       next stored sample if its own is dropped.
+     - bench run ``config`` with the uplink stalled (open until that case is
+       in the bench)
+   * - R2-2
+     - high
+     - A core reset alone after a header leaves the sender's first payload
+       word, which the decoder then takes as a header.
+     - Bit 15 is 1 in headers and 0 in payload words, and the decoder
+       discards payload words until a header.
+     - bench run ``resets`` (core reset in mid-packet)
+   * - R2-3
+     - high
+     - An asynchronous core reset clears the coefficient bank's address and
+       write enable at different times, so a write in progress can land in
+       another set.
+     - The core reset is synchronized on both edges, and the bank's address,
+       data and write enable come from registers without reset, so a reset
+       can only cancel a write.
+     - reasoning only; recovery and removal are checked at sign-off
+   * - R2-4
+     - medium
+     - The plan's sizing rule would remove receive elements to match a cell
+       estimate, leaving AFE channels unconnected.
+     - ELEMENTS stays at 32, the probe's receive count. The measured count
+       corrects the size estimate instead.
+     - the first synthesis record in runs/
