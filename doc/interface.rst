@@ -314,11 +314,15 @@ Configuration and markers
 -------------------------
 
 CTRL, INC_HI, DC_CFG, DC_CLEAR and STEER hold configuration that the data path
-reads. A write to one of them is held and applied at the next frame boundary,
-that is, on the first accepted bit of the next frame. A write that arrives
-before the first accepted bit of a frame (for example after reset, before
-acquisition starts) applies to that frame. Every write applied at the boundary
-of frame m gives one marker before sample m, however many writes it applies.
+reads. A write to one of them is held and applied at a frame boundary, so that
+whole frames are made with one configuration. The front end decides which
+writes a boundary applies when it takes the second-last bit of a frame (bit
+2048m - 2 for the boundary of frame m). Writes decoded before that apply at
+that boundary, and later ones wait for the following boundary, even when the
+enable pauses at the boundary. After a core reset, writes decoded at least
+three core cycles before the first accepted bit apply to frame 0. Every write
+applied at the boundary of frame m gives one marker before sample m, however
+many writes it applies.
 
 Which frame a write lands in depends on when it crosses from the fabric
 domain, so a testbench must align on the markers and not on timing. Sample m is
@@ -352,7 +356,8 @@ Collisions
      - each half-band output uses the set in use for the frame of its newest
        input; the change is seen at the marker
    * - DC_CLEAR while the enable is low
-     - held, and applied at the next boundary (d = 0, k = K_MIN)
+     - held, and applied at the first boundary decided after it (d = 0,
+       k = K_MIN)
    * - overflow and a write of 1 to OVERFLOW in one cycle
      - OVERFLOW stays 1 (set wins)
    * - read response and sample ready in one cycle
@@ -395,10 +400,19 @@ takes effect at once and ends two ``fabric_clk`` edges after ``fabric_rst_n``
 rises.
 
 A reset of either domain clears the command path. ``cmd_ready`` is 0 while the
-fabric domain is in reset, from at most three ``fabric_clk`` edges after the
+fabric domain is in reset, from at most four ``fabric_clk`` edges after the
 core domain enters reset, and until the clear that follows either reset has
-completed, which takes at most 12 ``fabric_clk`` cycles after both resets have
-ended. Words taken before the reset and not yet decoded are discarded.
+completed. The clear ends at most 16 ``fabric_clk`` cycles after the later of
+the two port resets has risen. That bound allows for a metastable first stage
+at each of the synchronizers that the clear passes. Words taken before the
+reset and not yet decoded are discarded. Because ``cmd_ready`` falls a few
+fabric edges after a core reset starts, a word taken in those edges may be
+discarded too, and the sender must repeat any packet that it sent while the
+core was in reset.
+
+After a fabric reset the FIFO entries read as a write header to the unused
+address 0xFFF, so a word that the core takes just after the reset ends a
+packet in progress instead of completing a write.
 
 ``out_valid`` is 0 while the core domain is in reset, and a word that was on
 the output is lost. The first sample after a core reset is sample 0 of the new

@@ -257,16 +257,23 @@ stream are never frozen.
 Configuration apply
 ~~~~~~~~~~~~~~~~~~~
 
-Configuration written by command goes into shadow registers and applies at the
-next frame boundary, counted in accepted bits (see :doc:`interface`). The
-front end applies the increment and the steering on the first bit of the
-frame. The coefficient set, the DC bounds, a pending DC clear and the marker
-flag travel with the samples as a tag: every CIC output carries the set and
-bounds of its frame, and the first CIC output of a frame carries the clear and
-marker flags. A half-band output takes the tag of its newest input pair, flags
-ORed over the pair, so sample m carries the tag of frame m to the DC loop and
-the output buffer. A marker flag is kept beside each buffer entry, and the
-output stage sends the marker just before that entry.
+Configuration written by command goes into shadow registers and applies at a
+frame boundary, counted in accepted bits (see :doc:`interface`). A write marks
+a change pending one edge after it is decoded, and the steering value reaches
+the lanes' shadow registers on that edge. The NCO decides at bit 2046 of a
+frame whether the boundary applies a change. On the last bit of the frame the
+lanes load their active steering, the accumulator (one bit ahead) takes the
+new increment for the steps of the new frame, and the frame tag takes the new
+set and bounds. Before the first accepted bit after a core reset, pending
+changes load at once.
+
+The coefficient set, the DC bounds, a pending DC clear and the marker flag
+travel with the samples as a tag. Every CIC output carries the set and bounds
+of its frame, and the first CIC output of a frame carries the clear and marker
+flags. A half-band output takes the tag of its newest input pair, with the
+flags ORed over the pair, so sample m carries the tag of frame m to the DC
+loop and the output buffer. A marker flag is kept beside each buffer entry,
+and the output stage sends the marker just before that entry.
 
 Each lane holds its own shadow and active steering registers. A steering write
 travels to the lanes over a pipelined bus, and the apply pulse travels in the
