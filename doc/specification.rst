@@ -164,8 +164,9 @@ exact. The step exponent adapts:
   count is 0;
 - after each sample the step count rises by 1; when it reaches 16 and k is
   below K_MAX, k rises by 1 and the count returns to 0;
-- when new bounds apply, k is limited to the range K_MIN .. K_MAX and the count
-  returns to 0.
+- when bounds that differ from those in force apply, k is limited to the range
+  K_MIN .. K_MAX and the count returns to 0 (rewriting the same bounds changes
+  nothing).
 
 A clear or new bounds applied at the boundary of frame m act before sample m.
 When both apply at one boundary, the bounds come first and then the clear, so

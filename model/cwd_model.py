@@ -215,7 +215,7 @@ def dc_loop(samples_i, samples_q, plan):
     limit = 1 << (DC_WIDTH - 1)
 
     for index, pair in enumerate(zip(samples_i, samples_q)):
-        if plan.bounds[index] is not None:
+        if plan.bounds[index] is not None and plan.bounds[index] != (k_min, k_max):
             k_min, k_max = plan.bounds[index]
             k = min(max(k, k_min), k_max)
             count = 0

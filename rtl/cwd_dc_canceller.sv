@@ -44,7 +44,10 @@ module cwd_dc_canceller (
     end
   endfunction
 
-  logic gated_clk;
+  logic control_clk;
+  logic sample_clk;
+  logic round_clk;
+  logic output_clk;
 
   logic        sample_valid;
   logic [23:0] sample_i;
@@ -65,75 +68,112 @@ module cwd_dc_canceller (
   logic [23:0] output_q;
   logic [4:0]  shift;
 
-  cwd_clock_gate u_gate (
+  // One gate for the loop state, one for each data step
+  cwd_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (dp_en | ~rst_n),
+    .enable      ((dp_en & (hb_valid | sample_valid | round_valid | dc_valid)) | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (control_clk)
   );
 
-  assign output_i = saturate(rounded_i);
-  assign output_q = saturate(rounded_q);
-  assign shift = 5'd16 - k;
+  cwd_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      ((dp_en & hb_valid) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
 
-  // Take the sample, apply a clear or new bounds, then subtract and round,
-  // then update the offset and step k
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  cwd_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      ((dp_en & sample_valid) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
+  cwd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      ((dp_en & round_valid) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // Take the sample and its bounds
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid <= 1'b0;
       sample_i <= '0;
       sample_q <= '0;
       sample_marker <= 1'b0;
       k_min <= RESET_K_MIN;
       k_max <= RESET_K_MAX;
+    end else begin
+      sample_i <= hb_i;
+      sample_q <= hb_q;
+      sample_marker <= hb_marker;
+      k_min <= hb_k_min;
+      k_max <= hb_k_max;
+    end
+  end
+
+  // Subtract and round
+  always_ff @(posedge round_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounded_i <= '0;
+      rounded_q <= '0;
+      round_marker <= 1'b0;
+    end else begin
+      rounded_i <= round_step(sample_i, offset_i);
+      rounded_q <= round_step(sample_q, offset_q);
+      round_marker <= sample_marker;
+    end
+  end
+
+  assign output_i = saturate(rounded_i);
+  assign output_q = saturate(rounded_q);
+  assign shift = 5'd16 - k;
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_i <= '0;
+      dc_q <= '0;
+      dc_marker <= 1'b0;
+    end else begin
+      dc_i <= output_i;
+      dc_q <= output_q;
+      dc_marker <= round_marker;
+    end
+  end
+
+  // Loop state. A clear or new bounds act when the sample is taken, and the
+  // offset update and the step of k follow once the sample is out.
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      round_valid <= 1'b0;
+      dc_valid <= 1'b0;
       k <= RESET_K_MIN;
       count <= '0;
       offset_i <= '0;
       offset_q <= '0;
-      round_valid <= 1'b0;
-      round_marker <= 1'b0;
-      rounded_i <= '0;
-      rounded_q <= '0;
-      dc_valid <= 1'b0;
-      dc_i <= '0;
-      dc_q <= '0;
-      dc_marker <= 1'b0;
     end else begin
       sample_valid <= hb_valid;
       round_valid <= sample_valid;
       dc_valid <= round_valid;
 
-      if (hb_valid) begin
-        sample_i <= hb_i;
-        sample_q <= hb_q;
-        sample_marker <= hb_marker;
-        k_min <= hb_k_min;
-        k_max <= hb_k_max;
-        if (hb_dc_clear) begin
-          offset_i <= '0;
-          offset_q <= '0;
+      if (hb_valid && hb_dc_clear) begin
+        offset_i <= '0;
+        offset_q <= '0;
+        k <= hb_k_min;
+        count <= '0;
+      end else if (hb_valid && (hb_k_min != k_min || hb_k_max != k_max)) begin
+        count <= '0;
+        if (k < hb_k_min) begin
           k <= hb_k_min;
-          count <= '0;
-        end else if (hb_k_min != k_min || hb_k_max != k_max) begin
-          count <= '0;
-          if (k < hb_k_min) begin
-            k <= hb_k_min;
-          end else if (k > hb_k_max) begin
-            k <= hb_k_max;
-          end
+        end else if (k > hb_k_max) begin
+          k <= hb_k_max;
         end
       end
 
-      if (sample_valid) begin
-        rounded_i <= round_step(sample_i, offset_i);
-        rounded_q <= round_step(sample_q, offset_q);
-        round_marker <= sample_marker;
-      end
-
       if (round_valid) begin
-        dc_i <= output_i;
-        dc_q <= output_q;
-        dc_marker <= round_marker;
         offset_i <= offset_i + (40'($signed(output_i)) << shift);
         offset_q <= offset_q + (40'($signed(output_q)) << shift);
         if (count != 4'd15) begin

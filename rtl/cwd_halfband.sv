@@ -90,8 +90,6 @@ module cwd_halfband (
   logic        odd_next    [STAGES];
   logic [23:0] even_i      [STAGES];
   logic [23:0] even_q      [STAGES];
-  logic        even_marker [STAGES];
-  logic        even_clear  [STAGES];
   logic [23:0] odd_i       [STAGES];
   logic [23:0] odd_q       [STAGES];
   logic        tag_marker  [STAGES];
@@ -113,6 +111,9 @@ module cwd_halfband (
   logic [2:0]  job_stage;
   logic [STAGES-1:0] job_mask;
   logic [3:0]  seq_age;
+  logic [2:0]  seq_set;
+  logic [3:0]  seq_written;
+  logic [4:0]  seq_ptr;
   logic [7:0]  seq_coef_addr;
 
   // Term pipeline
@@ -159,6 +160,7 @@ module cwd_halfband (
 
   logic        accum_done;
   logic [2:0]  accum_stage;
+  logic        mac_active;
 
   logic        result_valid;
   logic [2:0]  result_stage;
@@ -201,42 +203,90 @@ module cwd_halfband (
     end
   end
 
-  // Input pairs. The pair and its tag are read by the job until its result
-  // is out, which is well within the 128 enabled cycles before the stage can
-  // complete its next pair, so they are not copied.
+  // Input pairs, each half behind its own gate. The pair and its tag are read
+  // by the job until its result is out, which is well within the 128 enabled
+  // cycles before the stage can complete its next pair, so they are not copied.
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    logic even_clk;
+    logic odd_clk;
+
+    cwd_clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      ((dp_en & in_valid[stage] & ~odd_next[stage]) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (even_clk)
+    );
+
+    cwd_clock_gate u_odd_gate (
+      .clk         (clk),
+      .enable      ((dp_en & in_valid[stage] & odd_next[stage]) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (odd_clk)
+    );
+
     always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         odd_next[stage] <= 1'b0;
-        even_i[stage] <= '0;
-        even_q[stage] <= '0;
-        even_marker[stage] <= 1'b0;
-        even_clear[stage] <= 1'b0;
-        odd_i[stage] <= '0;
-        odd_q[stage] <= '0;
-        tag_marker[stage] <= 1'b0;
-        tag_clear[stage] <= 1'b0;
-        tag_set[stage] <= '0;
-        tag_k_min[stage] <= '0;
-        tag_k_max[stage] <= '0;
-      end else if (in_valid[stage] && !odd_next[stage]) begin
-        odd_next[stage] <= 1'b1;
-        even_i[stage] <= in_i[stage];
-        even_q[stage] <= in_q[stage];
-        even_marker[stage] <= in_marker[stage];
-        even_clear[stage] <= in_clear[stage];
       end else if (in_valid[stage]) begin
-        odd_next[stage] <= 1'b0;
-        odd_i[stage] <= in_i[stage];
-        odd_q[stage] <= in_q[stage];
-        tag_marker[stage] <= even_marker[stage] | in_marker[stage];
-        tag_clear[stage] <= even_clear[stage] | in_clear[stage];
-        tag_set[stage] <= in_set[stage];
-        tag_k_min[stage] <= in_k_min[stage];
-        tag_k_max[stage] <= in_k_max[stage];
+        odd_next[stage] <= ~odd_next[stage];
       end
     end
 
+    logic [23:0] even_i_reg;
+    logic [23:0] even_q_reg;
+    logic        even_marker_reg;
+    logic        even_clear_reg;
+    logic [23:0] odd_i_reg;
+    logic [23:0] odd_q_reg;
+    logic        tag_marker_reg;
+    logic        tag_clear_reg;
+    logic [2:0]  tag_set_reg;
+    logic [4:0]  tag_k_min_reg;
+    logic [4:0]  tag_k_max_reg;
+
+    always_ff @(posedge even_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        even_i_reg <= '0;
+        even_q_reg <= '0;
+        even_marker_reg <= 1'b0;
+        even_clear_reg <= 1'b0;
+      end else begin
+        even_i_reg <= in_i[stage];
+        even_q_reg <= in_q[stage];
+        even_marker_reg <= in_marker[stage];
+        even_clear_reg <= in_clear[stage];
+      end
+    end
+
+    always_ff @(posedge odd_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        odd_i_reg <= '0;
+        odd_q_reg <= '0;
+        tag_marker_reg <= 1'b0;
+        tag_clear_reg <= 1'b0;
+        tag_set_reg <= '0;
+        tag_k_min_reg <= '0;
+        tag_k_max_reg <= '0;
+      end else begin
+        odd_i_reg <= in_i[stage];
+        odd_q_reg <= in_q[stage];
+        tag_marker_reg <= even_marker_reg | in_marker[stage];
+        tag_clear_reg <= even_clear_reg | in_clear[stage];
+        tag_set_reg <= in_set[stage];
+        tag_k_min_reg <= in_k_min[stage];
+        tag_k_max_reg <= in_k_max[stage];
+      end
+    end
+
+    assign even_i[stage] = even_i_reg;
+    assign even_q[stage] = even_q_reg;
+    assign odd_i[stage] = odd_i_reg;
+    assign odd_q[stage] = odd_q_reg;
+    assign tag_marker[stage] = tag_marker_reg;
+    assign tag_clear[stage] = tag_clear_reg;
+    assign tag_set[stage] = tag_set_reg;
+    assign tag_k_min[stage] = tag_k_min_reg;
+    assign tag_k_max[stage] = tag_k_max_reg;
     assign pair_done[stage] = in_valid[stage] & odd_next[stage];
   end
 
@@ -275,8 +325,21 @@ module cwd_halfband (
   end
 
   // Issue: state and coefficient addresses for the term
+  always_comb begin
+    seq_set = tag_set[STAGES - 1];
+    seq_written = written[STAGES - 1];
+    seq_ptr = write_ptr[STAGES - 1];
+    for (int stage = 0; stage < STAGES - 1; stage++) begin
+      if (seq_stage == 3'(stage)) begin
+        seq_set = tag_set[stage];
+        seq_written = written[stage];
+        seq_ptr = write_ptr[stage];
+      end
+    end
+  end
+
   assign seq_age = word_age(seq_stage, seq_term);
-  assign seq_coef_addr = {tag_set[seq_stage], first_word(seq_stage) + 5'(seq_term)};
+  assign seq_coef_addr = {seq_set, first_word(seq_stage) + 5'(seq_term)};
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,11 +358,11 @@ module cwd_halfband (
       issue_stage <= seq_stage;
       issue_use_pair <= seq_term < 4'd2;
       issue_use_odd <= ~seq_term[0];
-      issue_written <= !seq_last && seq_age <= written[seq_stage];
+      issue_written <= !seq_last && seq_age <= seq_written;
       if (seq_last) begin
-        state_addr <= {seq_stage, write_ptr[seq_stage]};
+        state_addr <= {seq_stage, seq_ptr};
       end else begin
-        state_addr <= {seq_stage, write_ptr[seq_stage] - 5'(seq_age)};
+        state_addr <= {seq_stage, seq_ptr - 5'(seq_age)};
       end
     end
   end
@@ -323,8 +386,16 @@ module cwd_halfband (
     end
   end
 
-  assign state_wdata_i = {odd_i[issue_stage], even_i[issue_stage]};
-  assign state_wdata_q = {odd_q[issue_stage], even_q[issue_stage]};
+  always_comb begin
+    state_wdata_i = {odd_i[STAGES - 1], even_i[STAGES - 1]};
+    state_wdata_q = {odd_q[STAGES - 1], even_q[STAGES - 1]};
+    for (int stage = 0; stage < STAGES - 1; stage++) begin
+      if (issue_stage == 3'(stage)) begin
+        state_wdata_i = {odd_i[stage], even_i[stage]};
+        state_wdata_q = {odd_q[stage], even_q[stage]};
+      end
+    end
+  end
 
   // Control through the MAC pipeline
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -402,8 +473,19 @@ module cwd_halfband (
   end
 
   // Newest pair of the job for terms 0 (odd sample) and 1 (even sample)
-  assign pair_i = fetch_use_odd ? odd_i[fetch_stage] : even_i[fetch_stage];
-  assign pair_q = fetch_use_odd ? odd_q[fetch_stage] : even_q[fetch_stage];
+  always_comb begin
+    pair_i = fetch_use_odd ? odd_i[STAGES - 1] : even_i[STAGES - 1];
+    pair_q = fetch_use_odd ? odd_q[STAGES - 1] : even_q[STAGES - 1];
+    for (int stage = 0; stage < STAGES - 1; stage++) begin
+      if (fetch_stage == 3'(stage)) begin
+        pair_i = fetch_use_odd ? odd_i[stage] : even_i[stage];
+        pair_q = fetch_use_odd ? odd_q[stage] : even_q[stage];
+      end
+    end
+  end
+
+  // The MAC pipelines are clocked only while a term is in flight
+  assign mac_active = access_valid | fetch_valid | preadd_valid | product_valid | sum_valid | accum_done;
 
   // Memories
   cwd_sram_256x48 u_state_i (
@@ -464,6 +546,7 @@ module cwd_halfband (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .dp_en        (dp_en),
+    .active       (mac_active),
     .state_rdata  (state_rdata_i),
     .next_use_odd (access_use_odd),
     .use_pair     (fetch_use_pair),
@@ -482,6 +565,7 @@ module cwd_halfband (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .dp_en        (dp_en),
+    .active       (mac_active),
     .state_rdata  (state_rdata_q),
     .next_use_odd (access_use_odd),
     .use_pair     (fetch_use_pair),

@@ -26,6 +26,7 @@ module cwd_hb_coef_port (
 );
 
   logic engine_clk;
+  logic pop_clk;
   logic entry0_clk;
   logic entry1_clk;
   logic command_clk;
@@ -96,14 +97,14 @@ module cwd_hb_coef_port (
 
   cwd_clock_gate u_entry0_gate (
     .clk         (clk),
-    .enable      (engine_read_done & ~write_ptr),
+    .enable      ((engine_read_done & ~write_ptr) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry0_clk)
   );
 
   cwd_clock_gate u_entry1_gate (
     .clk         (clk),
-    .enable      (engine_read_done & write_ptr),
+    .enable      ((engine_read_done & write_ptr) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry1_clk)
   );
@@ -124,11 +125,18 @@ module cwd_hb_coef_port (
     end
   end
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
+  cwd_clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      ((dp_en & engine_pop) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_ptr <= 1'b0;
       coef <= '0;
-    end else if (engine_pop) begin
+    end else begin
       read_ptr <= ~read_ptr;
       coef <= read_ptr ? entry1 : entry0;
     end
@@ -161,7 +169,7 @@ module cwd_hb_coef_port (
 
   cwd_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (command_read_done),
+    .enable      (command_read_done | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );

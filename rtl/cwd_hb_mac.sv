@@ -4,6 +4,7 @@ module cwd_hb_mac (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        dp_en,
+  input  logic        active,
   input  logic [47:0] state_rdata,
   input  logic        next_use_odd,
   input  logic        use_pair,
@@ -18,6 +19,7 @@ module cwd_hb_mac (
 );
 
   logic gated_clk;
+  logic result_clk;
 
   logic [47:0] word;
   logic [23:0] prev_half;
@@ -34,9 +36,16 @@ module cwd_hb_mac (
 
   cwd_clock_gate u_gate (
     .clk         (clk),
-    .enable      (dp_en | ~rst_n),
+    .enable      ((dp_en & active) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  cwd_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      ((dp_en & round_out) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
   );
 
   // State word at the macro pins
@@ -130,10 +139,10 @@ module cwd_hb_mac (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
-    end else if (round_out) begin
+    end else begin
       result <= saturated;
     end
   end
