@@ -102,10 +102,10 @@ def cases():
         "config", 14,
         tinc1=NCO + increment(4e3), amp1=14000, toff1=BEAM,
         tinc2=NCO, amp2=6000, toff2=BEAM,
-        writes=setup(2, NCO, 4, 10, steering_for(BEAM))
+        writes=setup(2, NCO, 5, 11, steering_for(BEAM))
         + retune(4, NCO_RETUNED)
         + [(6, cm.CTRL, 5)]
-        + [(8, cm.DC_CFG, 6 << 8 | 2), (8, cm.DC_CLEAR, 1)]
+        + [(8, cm.DC_CFG, 7 << 8 | 3), (8, cm.DC_CLEAR, 1)]
         + steer(10, steering_for(BEAM_OTHER), range(0, cm.ELEMENTS, 2)),
     )
 

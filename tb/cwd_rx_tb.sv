@@ -148,10 +148,15 @@ module cwd_rx_tb;
   // Bits are driven on the falling edge and sampled by the design on the
   // rising one. While the enable is low they are random, so a design that
   // takes them fails the comparison.
+  logic hold_enable_high = 1'b0;
+
   always @(negedge core_clk) begin
     logic [31:0] draw;
     draw = xorshift(stimulus_random);
-    if (stimulus_running && !hold_enable_low && draw[7:0] >= low_share[7:0]) begin
+    if (hold_enable_high) begin
+      afe_enable <= 1'b1;
+      afe_bit <= xorshift(stimulus_random);
+    end else if (stimulus_running && !hold_enable_low && draw[7:0] >= low_share[7:0]) begin
       afe_enable <= 1'b1;
       afe_bit <= generate_bits();
     end else begin
@@ -480,7 +485,8 @@ module cwd_rx_tb;
     for (int m = 0; m <= samples && m < MAX_SAMPLES; m++) begin
       if (m == samples && !in_use)
         break;
-      if (bound_event[m]) begin
+      // Bounds that equal those in force change nothing
+      if (bound_event[m] && (bound_min[m] != kmin || bound_max[m] != kmax)) begin
         kmin = bound_min[m];
         kmax = bound_max[m];
         k = k < kmin ? kmin : (k > kmax ? kmax : k);
@@ -997,6 +1003,24 @@ module cwd_rx_tb;
       read_register(12'(a), coefficients[a]);
     wait_responses();
 
+    // unmapped addresses whose low bits name real registers, enough of them
+    // to pass through every FIFO entry
+    for (int e = 0; e < 32; e++)
+      write_register(ADDR_STEER + 12'(e), 16'(8'h5A ^ 8'(e)));
+    write_register(ADDR_INC_LO, 16'h1234);
+    for (int e = 0; e < 32; e++) begin
+      read_register(12'hA00 | 12'(e), 16'h0000);
+      read_register(12'h600 | 12'(e), 16'h0000);
+      read_register(12'h800 | 12'(e), 16'h0000);
+      read_register(12'h400 | 12'(e), 16'h0000);
+      read_register(12'h901, 16'h0000);
+      write_register(12'hA00 | 12'(e), 16'h00FF);
+    end
+    for (int e = 0; e < 32; e++)
+      read_register(ADDR_STEER + 12'(e), 16'(8'h5A ^ 8'(e)));
+    read_register(ADDR_INC_LO, 16'h1234);
+    wait_responses();
+
     // collisions, aligned on the markers
     start_case("config");
     check_k_in_frame(3);
@@ -1216,6 +1240,18 @@ module cwd_rx_tb;
     read_maybe(ADDR_CTRL, 16'h0000);
     wait_core(int'(longint'(FRAME) / 3));
     pulse_core_reset(4);
+    check_command_path_back();
+    run_case("full_scale");
+
+    // the enable held high through a core reset: the reset ends two core
+    // edges after the port rises, and no bit sampled before that is taken
+    $display("%0t resets: enable high through a core reset", $realtime);
+    hold_enable_high = 1'b1;
+    pulse_core_reset(6);
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #1;
+    hold_enable_high = 1'b0;
     check_command_path_back();
     run_case("full_scale");
 
