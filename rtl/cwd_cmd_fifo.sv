@@ -10,9 +10,7 @@ module cwd_cmd_fifo (
   input  logic        fabric_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] cmd_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        cmd_valid,
   output logic        cmd_ready,
   output logic        word_valid,

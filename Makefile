@@ -1,0 +1,48 @@
+# cwd_rx build
+# Rules that name the synthesis, layout, simulation and equivalence tools
+# stand in tools/*.mk.
+
+.DEFAULT_GOAL := help
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: help
+help:
+	@echo "make synth            synthesis netlist in build/flow/synth"
+	@echo "make cell-count       cells by unit"
+	@echo "make floorplan        outline, scan flops, pins, macros and power grid"
+	@echo "make place            scan chains, placement and setup repair"
+	@echo "make timing           placed timing in both modes"
+	@echo "make equivalence      placed netlist against the RTL"
+	@echo "make check-floorplan  floorplan and scan targets of the placed design"
+	@echo "make early            early sign-off on the placed DEF"
+	@echo "make placed-image     doc/images/placed.png"
+	@echo "make ci-flow          all of the above that CI runs"
+
+# Floorplan and scan check
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(FLOW_DIR)/place.def
+	PLACED_DEF=$< openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E "^(FAIL|floorplan check)" $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# The check has to fail on pin lists in which two AFE pins are swapped.
+check-floorplan-bad: $(FLOW_DIR)/place.def
+	if PLACED_DEF=$< PIN_LISTS="tests/cases/pins_afe_swapped.txt flow/pins_uplink.txt" \
+		openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+		echo "floorplan check passed a swapped pin list"; exit 1; fi
+	grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log
+
+# Early sign-off of the constraints on the placed design
+.PHONY: early
+early: $(FLOW_DIR)/place.def
+	signoff run signoff/cwd_rx.toml --early $<
+
+# Picture
+.PHONY: placed-image
+placed-image: doc/images/placed.png
+doc/images/placed.png: $(FLOW_DIR)/place.def scripts/placed_image.tcl
+	@mkdir -p $(dir $@)
+	PLACED_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/placed_image.tcl > $(FLOW_DIR)/placed_image.log 2>&1
+
+# Continuous integration through placement
+.PHONY: ci-flow
+ci-flow: synth place timing check-floorplan check-floorplan-bad equivalence early

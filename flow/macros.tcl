@@ -1,0 +1,77 @@
+# SRAM placement
+# The state banks and the coefficient bank sit against the north edge, in
+# R0 so that their pins on the bottom edge face the engines below. The
+# output buffer sits flush with the east edge above a band for the output
+# stage and the command logic.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 20 "macro pattern $pattern matches [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+proc to_dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set state_i [find_macro $::env(MACRO_STATE_I)]
+set coefficients [find_macro $::env(MACRO_COEFFICIENTS)]
+set state_q [find_macro $::env(MACRO_STATE_Q)]
+set output_buffer [find_macro $::env(MACRO_OUTPUT_BUFFER)]
+set channel [to_dbu $::env(MACRO_CHANNEL)]
+set halo [to_dbu $::env(MACRO_HALO)]
+
+# North row, west to east
+set row_width [expr {2 * $channel}]
+foreach inst [list $state_i $coefficients $state_q] {
+    incr row_width [[$inst getMaster] getWidth]
+}
+if {$row_width > [$core dx]} {
+    utl::error FLW 21 "the north macros need [expr {$row_width / $dbu}] um, the core is [expr {[$core dx] / $dbu}] um wide"
+}
+set x [$core xMin]
+foreach inst [list $state_i $coefficients $state_q] {
+    set master [$inst getMaster]
+    $inst setOrient R0
+    $inst setLocation $x [expr {[$core yMax] - [$master getHeight]}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [$master getWidth] + $channel}]
+}
+
+# Output buffer
+set master [$output_buffer getMaster]
+$output_buffer setOrient R0
+$output_buffer setLocation [expr {[$core xMax] - [$master getWidth]}] \
+    [expr {[$core yMin] + [to_dbu $::env(MACRO_OUTPUT_BAND)]}]
+$output_buffer setPlacementStatus FIRM
+
+# Halos
+# A hard blockage around each macro keeps cells off its pin face and edges,
+# clipped to the core.
+foreach inst [list $state_i $coefficients $state_q $output_buffer] {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+
+# Channels
+# The placer likes to fill the gaps between the north macros, and global
+# routing then overflows at their mouths. A soft blockage keeps them for
+# buffers only.
+foreach {west east} [list $state_i $coefficients $coefficients $state_q] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] \
+        [$east_box xMin] [$west_box yMax]]
+    $blockage setSoft
+}

@@ -1,0 +1,3 @@
+# DEF copy of a stage's database
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
