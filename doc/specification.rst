@@ -345,6 +345,101 @@ from the ports and shifting never resets a flop. The behaviour of each reset,
 its minimum length and the clear of the command path are in
 :doc:`interface`.
 
+Size and floorplan
+------------------
+
+``ELEMENTS`` is 32, the receive element count of the probe in CW mode. The
+count is not lowered to meet a cell estimate, because every AFE channel needs
+its lane and this is the chip's only CW path. The planned size of about
+31,000 cells was an estimate. The first synthesis of the full RTL (run
+synth-1 in ``runs/``) gives 37,201 cells with 5,606 flops, and we take that as
+the corrected size. It lies well inside the ceiling of the specification's
+limits (62,000).
+
+.. list-table:: Cells by unit, first synthesis, buffers apart
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells
+     - Plan
+   * - lanes
+     - 32
+     - 11,516
+     - 9,600
+   * - half-band engine
+     - 1
+     - 7,645
+     - 5,400
+   * - CICs
+     - 2
+     - 5,267
+     - 5,700
+   * - output stage
+     - 1
+     - 3,040
+     - 600
+   * - adder trees
+     - 2
+     - 2,978
+     - 3,700
+   * - command path
+     - 1
+     - 2,461
+     - 1,800
+   * - DC canceller
+     - 1
+     - 2,172
+     - 1,400
+   * - NCO and enable
+     - 1
+     - 817
+     - 450
+
+The output stage is the largest departure. Its 256 marker flags, one per
+buffer entry, and the prefetch queue that keeps one word per cycle at the
+port were not in the plan. The lanes carry a shadow and an active steering
+register each.
+
+The outline follows from the synthesized netlist with every flop counted as
+its scan twin (63.5 um2 against 49.0) and the synthesis buffers left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells, scan flops counted
+     - 647,251 um2
+   * - SRAM macros (three 256x48, one 256x16)
+     - 240,677 um2
+   * - core at 53%, aspect 2:1
+     - 1,821.6 x 907.2 um (rows and sites snapped)
+   * - placed utilization
+     - 55.3%
+
+The north row holds state bank I, the coefficient bank and state bank Q, in
+R0 against the north edge, so their pins on the bottom edge face the engines.
+The coefficient bank sits between the state banks because one read feeds
+both engines. The output buffer is flush with the east edge in R0, 200 um
+above the south edge, so its read data runs straight down to the ``out_*``
+pins, and the command logic and output stage fill the band below it. Macros
+have 10 um halos and at least 40 um channels with soft blockages. Pins are on
+Metal4 along the south edge, the AFE list west of the output buffer and the
+uplink list under it.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails and vertical TopMetal1 straps, 4 um wide at a
+75.6 um pitch, whose pins the top joins from TopMetal2. Nothing is drawn in
+TopMetal2. The rails join the TopMetal1 straps through a full via stack. The
+plan also had horizontal Metal5 straps in the core, but those run parallel
+to the rails and never cross them, so Metal5 straps are kept to the SRAMs,
+where they cross the macros' Metal4 supply columns every 20 um. The record
+``runs/power-grid.rst`` gives the reason in full. The static drop is measured
+by the sign-off run.
+
 Test
 ----
 
