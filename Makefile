@@ -17,6 +17,11 @@ help:
 	@echo "make early            early sign-off on the placed DEF"
 	@echo "make placed-image     doc/images/placed.png"
 	@echo "make ci-flow          all of the above that CI runs"
+	@echo "make model            case files from the reference model"
+	@echo "make bench            every testbench run on the RTL"
+	@echo "make xcheck           four-state check of the control outputs"
+	@echo "make scan-sim         scan shift simulation of the newest netlist"
+	@echo "make ci               the continuous-integration checks"
 
 # Floorplan and scan check
 .PHONY: check-floorplan check-floorplan-bad
@@ -46,3 +51,21 @@ doc/images/placed.png: $(FLOW_DIR)/place.def scripts/placed_image.tcl
 # Continuous integration through placement
 .PHONY: ci-flow
 ci-flow: synth place timing check-floorplan check-floorplan-bad equivalence early
+
+# Reference model and case files
+.PHONY: model model-check
+model:
+	python3 model/gen_cases.py
+	python3 model/test_model.py
+
+model-check:
+	python3 model/test_model.py
+
+# Function checks of the sign-off: lock, design, bench, coverage, mutants
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/cwd_rx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+
+# Continuous integration
+.PHONY: ci
+ci: model-check ci-function xcheck ci-flow
