@@ -27,14 +27,17 @@ committed, because each one is rebuilt from the sources.
        TopMetal1
    * - timing
      - ``cwd_rx_slow.lib``, ``cwd_rx_fast.lib``, ``cwd_rx_typ.lib``
-     - one corner per session, written from an SDC without the port driving
-       cell, so the top's own drivers are not counted twice
+     - one corner per session, written from the functional SDC without the
+       port driving cell, so the top's own drivers are not counted twice.
+       Bounds on the crossing paths (``set_max_delay -to`` pins) are not
+       carried into the models
    * - netlist
      - ``cwd_rx.v``
      - the final netlist with scan chains
    * - parasitics
-     - ``cwd_rx_slow.spef``, ``cwd_rx_fast.spef``
-     - extracted from the final layout
+     - ``cwd_rx_slow.spef``, ``cwd_rx_typ.spef``, ``cwd_rx_fast.spef``
+     - extracted from the final layout with the flow's extraction rules,
+       which have one RC corner, so the three files hold the same values
    * - constraints
      - ``cwd_rx_func.sdc``, ``cwd_rx_shift.sdc``
      - the block's own constraints by mode
