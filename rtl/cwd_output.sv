@@ -229,13 +229,28 @@ module cwd_output (
   // Next word
   logic        head_valid;
   logic        head_marker;
+  logic [47:0] head_data;
   logic        send_response;
   logic        send_marker;
   logic        send_sample;
   logic        load;
 
   assign head_valid = queued_count != popped_count;
-  assign head_marker = queue_marker[queue_head];
+
+  // Head of the queue
+  // The index is three bits wide and never passes 4. The select names every
+  // entry, so head values 5 to 7 read entry 0 instead of an unknown.
+  always_comb begin
+    head_data = queue_data[0];
+    head_marker = queue_marker[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_head == 3'(i)) begin
+        head_data = queue_data[i];
+        head_marker = queue_marker[i];
+      end
+    end
+  end
+
   assign send_response = response_pending;
   assign send_marker = !send_response && head_valid && head_marker && !marker_sent;
   assign send_sample = !send_response && !send_marker && head_valid;
@@ -265,7 +280,7 @@ module cwd_output (
         out_tag <= 1'b1;
         marker_sent <= 1'b1;
       end else if (send_sample) begin
-        out_data <= queue_data[queue_head];
+        out_data <= head_data;
         out_tag <= 1'b0;
         marker_sent <= 1'b0;
         popped_count <= popped_count + 9'd1;
