@@ -71,13 +71,18 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/sums/place.sum
 	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl > $(ORFS_LOGS)/3_write_def.log 2>&1
 
 # Equivalence of the placed netlist and the RTL
-# Two proofs: the synthesized netlist against the RTL, guided by the stages
-# that synthesis wrote, and the placed netlist against the synthesized one,
-# register by register. eqcheck refuses paths through links and inputs in
-# its own folder, so each job runs in the real build folder with its inputs
-# one level below. Scan is held off, and placement's scan outputs are taken
-# off both netlists of the second job.
+# The flat netlist is proved against the RTL through a second build that keeps
+# the output stage apart: that build's top against the RTL with the output
+# stage as a box, its output stage against the RTL of that module, and the
+# flat netlist against that build register by register. The output stage reads
+# its queue past the end in states that reset never reaches. eqcheck shows
+# that on the stage alone in seconds, but gives up on it in the flat design.
+# The placed netlist is then proved against the flat one.
+# eqcheck refuses paths through links and inputs in its own folder, so each
+# job runs in the real build folder with its inputs one level below.
 EQUIVALENCE_DIR = $(realpath $(FLOW_DIR))/equivalence
+EQUIVALENCE_THREADS := 6
+EQUIVALENCE_BUDGET_S := 600
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -85,43 +90,94 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 ALL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+
+# Job file lines
 EQUIVALENCE_JOB = \
+	"liberty_files: [$(shell echo $(SLOW_LIBS) | sed 's/ /, /g')]" \
+	"constants: {scan_en: 0}" \
+	"threads: $(EQUIVALENCE_THREADS)" \
+	"budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
+	"report_json: report.json"
+EQUIVALENCE_TOP = \
 	"verilog_design1_top: cwd_rx" \
 	"verilog_design2_top: cwd_rx" \
-	"liberty_files: [$(shell echo $(SLOW_LIBS) | sed 's/ /, /g')]" \
 	"clock: [core_clk, fabric_clk]" \
-	"control_rule: off" \
-	"constants: {scan_en: 0}" \
-	"threads: $(FLOW_THREADS)" \
-	"budget_wall_s: 1800" \
-	"report_json: report.json"
-run_eqcheck = cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
+	"control_rule: off"
+EQUIVALENCE_FROM_RTL = \
+	"input_paths:" \
+	"  - ['in/reference.v', 'in/reference.v.boxes']" \
+	"  - ['in/proof.v', 'in/reference.v.boxes']" \
+	"mode: replace" \
+	"unset_registers: chosen_after_reset" \
+	"golden_x: free" \
+	"coarse_cells: true"
+EQUIVALENCE_PAIRED = \
+	"mode: strict" \
+	"registers: paired"
+run_eqcheck = cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log | cut -c1-300; exit $$status
+gatesyn_reference = $(GATESYN) ref $(addprefix --lib ,$(SLOW_LIBS)) -o $(1)/in/reference.v $(2) $(RTL_FILES) > $(1)/reference.log 2>&1
 
 .PHONY: equivalence
 equivalence: $(FLOW_DIR)/equivalence_synth.pass $(FLOW_DIR)/equivalence_place.pass
 
-$(FLOW_DIR)/equivalence_synth.pass: $(FLOW_DIR)/synth/cwd_rx.v
-	rm -rf $(EQUIVALENCE_DIR)/synth $@
-	mkdir -p $(EQUIVALENCE_DIR)/synth/in
-	$(GATESYN) ref --top cwd_rx $(addprefix --lib ,$(SLOW_LIBS)) \
-		-o $(EQUIVALENCE_DIR)/synth/in/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/synth/reference.log 2>&1
-	cp $(FLOW_DIR)/synth/cwd_rx.v $(EQUIVALENCE_DIR)/synth/in/synth.v
-	cp -r $(FLOW_DIR)/synth/stages $(EQUIVALENCE_DIR)/synth/in/stages
-	printf '%s\n' \
-		"input_paths:" \
-		"  - ['in/reference.v', 'in/reference.v.boxes']" \
-		"  - ['in/synth.v', 'in/reference.v.boxes']" \
-		"mode: replace" \
-		"reset: {core_rst_n: 0, fabric_rst_n: 0}" \
-		"reset_cycles: 4" \
-		"unset_registers: chosen_after_reset" \
-		"golden_x: free" \
-		"coarse_cells: true" \
-		"hints: ['in/stages']" \
-		$(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/synth/job.yaml
-	$(call run_eqcheck,$(EQUIVALENCE_DIR)/synth)
+$(FLOW_DIR)/equivalence_synth.pass: $(FLOW_DIR)/equivalence_top.pass $(FLOW_DIR)/equivalence_output.pass \
+		$(FLOW_DIR)/equivalence_split.pass
 	touch $@
 
+# Proof build
+$(FLOW_DIR)/synth/proof.v: $(FLOW_DIR)/sums/synth.sum
+	@mkdir -p $(dir $@)
+	$(GATESYN) tools/synth.tcl -proof $(FLOW_DIR)/synth $(RTL_FILES) > $(FLOW_DIR)/synth/proof.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/synth/proof.log; exit 1)
+
+# Top with the output stage as a box
+$(FLOW_DIR)/equivalence_top.pass: $(FLOW_DIR)/synth/proof.v
+	rm -rf $(EQUIVALENCE_DIR)/top $@
+	mkdir -p $(EQUIVALENCE_DIR)/top/in
+	$(call gatesyn_reference,$(EQUIVALENCE_DIR)/top,--top cwd_rx --blackbox cwd_output)
+	awk '/^module cwd_output\(/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' \
+		$< > $(EQUIVALENCE_DIR)/top/in/proof.v
+	printf '%s\n' $(EQUIVALENCE_FROM_RTL) \
+		"reset: {core_rst_n: 0, fabric_rst_n: 0}" \
+		"reset_cycles: 4" \
+		$(EQUIVALENCE_TOP) $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/top/job.yaml
+	$(call run_eqcheck,$(EQUIVALENCE_DIR)/top)
+	touch $@
+
+# Output stage alone
+# The stage is proved from one clock of its own reset. Any core reset that an
+# edge samples reaches it through the synchronizer, so that covers the top.
+$(FLOW_DIR)/equivalence_output.pass: $(FLOW_DIR)/synth/proof.v
+	rm -rf $(EQUIVALENCE_DIR)/output $@
+	mkdir -p $(EQUIVALENCE_DIR)/output/in
+	$(call gatesyn_reference,$(EQUIVALENCE_DIR)/output,--top cwd_output)
+	awk '/^module cwd_output\(/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' \
+		$< > $(EQUIVALENCE_DIR)/output/in/proof.v
+	printf '%s\n' $(EQUIVALENCE_FROM_RTL) \
+		"reset: {rst_n: 0}" \
+		"reset_cycles: 1" \
+		"verilog_design1_top: cwd_output" \
+		"verilog_design2_top: cwd_output" \
+		"clock: [clk]" \
+		$(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/output/job.yaml
+	$(call run_eqcheck,$(EQUIVALENCE_DIR)/output)
+	touch $@
+
+# Flat netlist against the proof build
+$(FLOW_DIR)/equivalence_split.pass: $(FLOW_DIR)/synth/cwd_rx.v $(FLOW_DIR)/synth/proof.v
+	rm -rf $(EQUIVALENCE_DIR)/split $@
+	mkdir -p $(EQUIVALENCE_DIR)/split/in
+	cp $(FLOW_DIR)/synth/cwd_rx.v $(EQUIVALENCE_DIR)/split/in/synth.v
+	cp $(FLOW_DIR)/synth/proof.v $(EQUIVALENCE_DIR)/split/in/proof.v
+	printf '%s\n' \
+		"input_paths: ['in/synth.v', 'in/proof.v']" \
+		$(EQUIVALENCE_PAIRED) $(EQUIVALENCE_TOP) $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/split/job.yaml
+	$(call run_eqcheck,$(EQUIVALENCE_DIR)/split)
+	touch $@
+
+# Placed netlist against the flat one
+# The scan outputs of placement have no counterpart in synthesis, so they are
+# taken off both netlists.
 $(FLOW_DIR)/equivalence_place.pass: $(FLOW_DIR)/synth/cwd_rx.v $(FLOW_DIR)/place.def
 	rm -rf $(EQUIVALENCE_DIR)/place $@
 	mkdir -p $(EQUIVALENCE_DIR)/place/in
@@ -132,9 +188,7 @@ $(FLOW_DIR)/equivalence_place.pass: $(FLOW_DIR)/synth/cwd_rx.v $(FLOW_DIR)/place
 		$(LAYPNR) -exit flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/place/placed_netlist.log 2>&1
 	printf '%s\n' \
 		"input_paths: ['in/synth.v', 'in/placed.v']" \
-		"mode: strict" \
-		"registers: paired" \
-		$(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/place/job.yaml
+		$(EQUIVALENCE_PAIRED) $(EQUIVALENCE_TOP) $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/place/job.yaml
 	$(call run_eqcheck,$(EQUIVALENCE_DIR)/place)
 	touch $@
 

@@ -1,9 +1,14 @@
 # Synthesis of cwd_rx with gatesyn
 # Arguments: output folder, then the RTL files. With -units first, the units
-# of the data path keep their hierarchy, for a count of cells by unit.
+# of the data path keep their hierarchy, for a count of cells by unit. With
+# -proof first, the output stage alone keeps its hierarchy and the ports of
+# the text, for the equivalence proof.
 
-set units [expr {[lindex $argv 0] eq "-units"}]
-if {$units} { set argv [lrange $argv 1 end] }
+set mode flat
+if {[lindex $argv 0] in {-units -proof}} {
+    set mode [string range [lindex $argv 0] 1 end]
+    set argv [lrange $argv 1 end]
+}
 set out [lindex $argv 0]
 set sources [lrange $argv 1 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -30,17 +35,26 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-if {$units} {
+if {$mode eq "units"} {
     set_keep_hierarchy cwd_enable cwd_nco cwd_lane cwd_adder_tree cwd_cic cwd_halfband \
         cwd_dc_canceller cwd_output cwd_command
+}
+
+if {$mode eq "proof"} {
+    set_keep_hierarchy -ports cwd_output
 }
 
 read_rtl -top cwd_rx {*}$sources
 read_sdc -read_dir /opt/signoff [file join [pwd] constraints/cwd_rx_func.sdc]
 
-if {$units} {
+if {$mode eq "units"} {
     synthesize
     write_netlist $out/units.v
+    exit
+}
+if {$mode eq "proof"} {
+    synthesize
+    write_netlist $out/proof.v
     exit
 }
 synthesize -stages $out/stages
