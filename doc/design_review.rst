@@ -146,8 +146,9 @@ Second review
      - One marker flag is kept beside each buffer entry and written with the
        sample. The marker is sent just before that entry, and passes to the
        next stored sample if its own is dropped.
-     - bench run ``config`` with the uplink stalled (open until that case is
-       in the bench)
+     - bench run ``overflow`` (a marker for frame 100 while about 100
+       samples wait behind a stalled uplink); marker passing over a dropped
+       sample has no top-level run yet
    * - R2-2
      - high
      - A core reset alone after a header leaves the sender's first payload

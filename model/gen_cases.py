@@ -114,9 +114,11 @@ def cases():
         writes=setup(0, 0, 31, 3, [16] * cm.ELEMENTS) + [(4, cm.DC_CFG, 2 << 8 | 0)],
     )
 
+    # The frame-100 write repeats the bounds in force, so it changes no sample
+    # but gives a marker while about 100 samples wait in the buffer
     overflow = Case(
         "overflow", 260, dc=500,
-        writes=setup(0, 0, 4, 12, [8] * cm.ELEMENTS),
+        writes=setup(0, 0, 4, 12, [8] * cm.ELEMENTS) + [(100, cm.DC_CFG, 12 << 8 | 4)],
     )
 
     return [workload, full_scale, impulse, tone_pass, tone_stop, config, kbounds, overflow]
