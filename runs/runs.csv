@@ -10,3 +10,9 @@ route-1,global route,1.005,0.0,0.095,48,,690205,57.2,48 tracks over adjusted cap
 route-1,detailed route,,,,,0,690249,57.2,no antenna violations after repair
 route-1,final,0.987,0.0,0.061,,0,690249,57.2,extracted at slow and fast; shift WNS 4.592 and hold 0.089
 place-4,place,0.675,0.0,-0.407,,,,55.2,RTL with the output queue head select fixed; 37197 cells; shift WNS 4.310; equivalence proved in four jobs
+signoff-1,sign-off,0.921,0.0,0.032,,0,697076,57.2,SIGNOFF FAIL: slew at an output buffer data pin; layout older than the RTL; two unread inputs
+route-2,cts,0.949,0.0,0.100,,,688066,56.6,RTL with the output queue fix; placement parasitics; both modes
+route-2,global route,0.794,0.0,0.084,68,,689864,56.7,slew and load repaired with a 20% margin; 68 tracks over adjusted capacity on 20 edges at the east die margin
+route-2,detailed route,0.855,0.0,0.011,,0,689940,56.7,extracted; hold at the fast corner under the ECO guard
+route-2,eco,0.855,0.0,0.128,,0,693039,56.9,442 hold buffers; extracted at slow and fast; shift WNS 4.315 and hold 0.128
+signoff-2,sign-off,0.830,0.0,0.116,,0,699867,56.9,SIGNOFF PASS; both modes at slow, typical and fast; DRC and LVS clean

@@ -89,3 +89,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[12]", "cmd_data[13]"]
+reason = "bits 13:12 of a command header are ignored by the command format, and payload words carry data in bits 7:0 only"
