@@ -1,0 +1,196 @@
+# Clock tree, routing, GDS and sign-off of cwd_rx
+# laypnr runs the OpenROAD-flow-scripts stages from 3_place.odb on, and the
+# stage scripts in flow/. The later stages run in a flow variant of their
+# own, which starts from a copy of the placed database, so that a new
+# floorplan of the base variant never removes a routed layout under way.
+# This file is read before tools/flow.mk, so paths that targets need are
+# spelled out here.
+
+# The stage settings are read here too, for the scripts that run outside
+# the flow's own make.
+PROJECT_DIR ?= $(CURDIR)
+include flow/backend.mk
+
+ROUTE_DIR := build/route
+PLACE_DEF := build/flow/place.def
+PLACE_RESULTS := build/flow/orfs/results/ihp-sg13g2/cwd_rx/base
+BACKEND_VARIANT := route
+STAGE_RESULTS := build/flow/orfs/results/ihp-sg13g2/cwd_rx/$(BACKEND_VARIANT)
+STAGE_LOGS := build/flow/orfs/logs/ihp-sg13g2/cwd_rx/$(BACKEND_VARIANT)
+STAGE_REPORTS := build/flow/orfs/reports/ihp-sg13g2/cwd_rx/$(BACKEND_VARIANT)
+SIGNOFF_DIR := $(ROUTE_DIR)/signoff
+SIGNOFF_THREADS := 8
+BACKEND_SETTINGS := flow/config.mk flow/backend.mk
+MODES := func shift
+
+# Stage scripts in the flow's own session, and in a session of our own
+run_stage = $(ORFS) FLOW_VARIANT=$(BACKEND_VARIANT) $(1) > $(ROUTE_DIR)/$(2).log 2>&1 || (tail -30 $(ROUTE_DIR)/$(2).log; exit 1)
+run_laypnr = $(LAYPNR) -threads $(FLOW_THREADS) -exit $(1) > $(ROUTE_DIR)/$(2).log 2>&1 \
+	|| (tail -30 $(ROUTE_DIR)/$(2).log; exit 1)
+
+# Content sums
+$(ROUTE_DIR)/sums/cts.sum: FORCE $(PLACE_DEF) $(BACKEND_SETTINGS) flow/cts_prepare.tcl flow/cts_repair.tcl \
+		constraints/cwd_rx_func.sdc constraints/cwd_rx_shift.sdc
+	$(content_sum)
+$(ROUTE_DIR)/sums/grt.sum: FORCE $(ROUTE_DIR)/cts.def $(BACKEND_SETTINGS) flow/layers.tcl flow/route_repair.tcl
+	$(content_sum)
+$(ROUTE_DIR)/sums/route.sum: FORCE $(ROUTE_DIR)/grt.txt $(BACKEND_SETTINGS)
+	$(content_sum)
+$(ROUTE_DIR)/sums/eco.sum: FORCE $(ROUTE_DIR)/route.txt $(BACKEND_SETTINGS) flow/eco.tcl \
+		constraints/cwd_rx_func.sdc constraints/cwd_rx_shift.sdc
+	$(content_sum)
+
+# Clock tree
+.PHONY: cts
+cts: $(ROUTE_DIR)/cts.def
+$(ROUTE_DIR)/cts.def: $(ROUTE_DIR)/sums/cts.sum
+	rm -rf $(STAGE_RESULTS) $(STAGE_LOGS) $(STAGE_REPORTS)
+	mkdir -p $(STAGE_RESULTS) $(ROUTE_DIR)
+	cp $(PLACE_RESULTS)/3_place.odb $(PLACE_RESULTS)/3_place.sdc $(STAGE_RESULTS)/
+	$(call run_stage,do-cts,cts)
+	STAGE_ODB=$(STAGE_RESULTS)/4_cts.odb STAGE_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl > $(ROUTE_DIR)/cts_def.log 2>&1
+	@grep -E "FLW-004[0-9]|^(worst slack|tns)" $(ROUTE_DIR)/cts.log || true
+
+# Global route, judged before detailed routing
+.PHONY: grt
+grt: $(ROUTE_DIR)/grt.txt
+$(ROUTE_DIR)/grt.txt: $(ROUTE_DIR)/sums/grt.sum
+	$(call run_stage,do-5_1_grt,grt)
+	@grep -E "GRT-9010|GRT-9011|GRT-0018|ANT-000|GRT-0015" $(ROUTE_DIR)/grt.log | tail -6 | tee $@
+	@grep -E "^(worst slack|tns)" $(STAGE_REPORTS)/5_global_route.rpt | tee -a $@
+	@sha256sum $(STAGE_RESULTS)/5_1_grt.odb >> $@
+
+# Detailed route and fill
+.PHONY: route
+route: $(ROUTE_DIR)/route.txt
+$(ROUTE_DIR)/route.txt: $(ROUTE_DIR)/sums/route.sum
+	$(call run_stage,do-5_2_route do-5_3_fillcell,route)
+	@grep -E "DRT-0199" $(ROUTE_DIR)/route.log | tail -1 | tee $@
+	@grep -E "^Total wire length =|ANT-000" $(ROUTE_DIR)/route.log | tail -3 | tee -a $@
+	@sha256sum $(STAGE_RESULTS)/5_3_fillcell.odb >> $@
+
+# Last repairs on the routed database
+.PHONY: eco
+eco: $(ROUTE_DIR)/eco.txt
+$(ROUTE_DIR)/eco.txt: $(ROUTE_DIR)/sums/eco.sum
+	STAGE_ODB=$(STAGE_RESULTS)/5_3_fillcell.odb ECO_ODB=$(STAGE_RESULTS)/5_route.odb \
+		ECO_DRC=$(ROUTE_DIR)/eco_drc.rpt ECO_SPEF=$(ROUTE_DIR)/eco.spef $(call run_laypnr,flow/eco.tcl,eco)
+	$(call run_stage,do-5_route.sdc,eco_sdc)
+	@grep -E "^(eco|worst|tns)" $(ROUTE_DIR)/eco.log | tee $@
+	@sha256sum $(STAGE_RESULTS)/5_route.odb >> $@
+
+# GDS and final DEF
+.PHONY: final
+final: $(ROUTE_DIR)/final.gds
+$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds &: $(ROUTE_DIR)/eco.txt
+	$(call run_stage,do-finish,finish)
+	$(call run_stage,do-gds,gds)
+	cp $(STAGE_RESULTS)/6_final.def $(ROUTE_DIR)/final.def
+	cp $(STAGE_RESULTS)/6_final.gds $(ROUTE_DIR)/final.gds
+
+# Final timing with extracted parasitics, both corners, each mode
+.PHONY: final-timing
+final-timing: $(foreach mode,$(MODES),$(ROUTE_DIR)/timing_final_$(mode).txt)
+$(ROUTE_DIR)/timing_final_%.txt: $(ROUTE_DIR)/final.def constraints/cwd_rx_%.sdc flow/route_report.tcl
+	STAGE_ODB=$(STAGE_RESULTS)/6_final.odb MODE_SDC=constraints/cwd_rx_$*.sdc PARASITICS=extracted \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route_report.tcl > $@.log 2>&1
+	@grep -v "^read " $@.log > $@
+	@grep -E "^worst" $@ | sed 's/^/$*: /'
+
+# Own checks of the final layout
+# The tree is built for 150 ps of skew, and routing adds up to about half
+# again. Insertion is held to 1.6 ns at the slow corner, where the 5%
+# derates then cost at most 80 ps on the part of two paths that is not
+# shared. The port register limit is the sign-off's 300 ps.
+CLOCK_LIMITS := CLOCK_SKEW_LIMIT=0.30 CLOCK_INSERTION_LIMIT=1.60 PORT_SPREAD_LIMIT=0.30
+CORNERS_CHECKED := slow fast
+FLOORPLAN_VALUES := FLOORPLAN_ASPECT=$(shell sed -n 's/^export FLOORPLAN_ASPECT = //p' flow/config.mk) \
+	FLOORPLAN_UTILIZATION=$(shell sed -n 's/^export FLOORPLAN_UTILIZATION = //p' flow/config.mk)
+FINAL_UTILIZATION_MAX := 64
+PIN_LINES := pins off the south edge|the pin lists name every port|pins west to east
+
+.PHONY: clock-report check-layout check-pins check-topmetal2 backend-checks
+backend-checks: clock-report check-layout check-pins check-topmetal2
+
+clock-report: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS_CHECKED),$(ROUTE_DIR)/clock_$(mode)_$(corner).txt))
+$(ROUTE_DIR)/clock_%.txt: $(ROUTE_DIR)/final.def scripts/clock_report.tcl
+	@mkdir -p $(ROUTE_DIR)/reports
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	ROUTED_DEF=$< CORNER=$$corner MODE_SDC=constraints/cwd_rx_$$mode.sdc REPORT_DIR=$(ROUTE_DIR)/reports \
+		$(CLOCK_LIMITS) openroad -exit -no_splash scripts/clock_report.tcl > $@.log 2>&1; \
+		status=$$?; grep -E "^(pass|FAIL|info|core_clk|fabric_clk|clock report)" $@.log | tee $@.new; \
+		[ $$status -eq 0 ] && mv $@.new $@
+
+check-layout: $(ROUTE_DIR)/final.def
+	FINAL_DEF=$< $(FLOORPLAN_VALUES) FINAL_UTILIZATION_MAX=$(FINAL_UTILIZATION_MAX) \
+		openroad -exit -no_splash scripts/check_layout.tcl > $(ROUTE_DIR)/check_layout.log 2>&1; \
+		status=$$?; grep -E "^(pass|FAIL|info)" $(ROUTE_DIR)/check_layout.log; exit $$status
+
+# Pin side and order come from the floorplan check, run on the final DEF.
+# Only its pin lines count here: its utilization and halo rules are for the
+# placed design.
+check-pins: $(ROUTE_DIR)/final.def
+	-PLACED_DEF=$< openroad -exit -no_splash scripts/check_floorplan.tcl > $(ROUTE_DIR)/check_pins.log 2>&1
+	@grep -E "^(pass|FAIL): ([0-9]+ )?($(PIN_LINES))" $(ROUTE_DIR)/check_pins.log
+	@[ $$(grep -cE "^pass: ([0-9]+ )?($(PIN_LINES))" $(ROUTE_DIR)/check_pins.log) -eq 3 ]
+
+check-topmetal2: $(ROUTE_DIR)/final.gds
+	klayout -b -r scripts/check_topmetal2.py -rd gds=$<
+
+# Each check has to fail on a bad input:
+#   clock-report-bad     a clock slew limit of 20 ps (tests/cases), and
+#                        skew and insertion limits of 50 ps
+#   check-layout-bad     a 1:1 outline and a 50% ceiling on utilization
+#   check-pins-bad       two AFE pins swapped in the list (tests/cases)
+#   check-topmetal2-bad  a GDS with one TopMetal2 box
+.PHONY: backend-checks-bad clock-report-bad check-layout-bad check-pins-bad check-topmetal2-bad
+backend-checks-bad: clock-report-bad check-layout-bad check-pins-bad check-topmetal2-bad
+
+clock-report-bad: $(ROUTE_DIR)/final.def
+	@mkdir -p $(ROUTE_DIR)/reports
+	if ROUTED_DEF=$< CORNER=slow MODE_SDC=tests/cases/clock_slew_limit.sdc REPORT_DIR=$(ROUTE_DIR)/reports \
+		CLOCK_SKEW_LIMIT=0.05 CLOCK_INSERTION_LIMIT=0.05 PORT_SPREAD_LIMIT=0.30 \
+		openroad -exit -no_splash scripts/clock_report.tcl > $(ROUTE_DIR)/clock_bad.log 2>&1; then \
+		echo "clock report passed a bad input"; exit 1; fi
+	grep -E "^FAIL" $(ROUTE_DIR)/clock_bad.log
+
+check-layout-bad: $(ROUTE_DIR)/final.def
+	if FINAL_DEF=$< FLOORPLAN_ASPECT=1 FLOORPLAN_UTILIZATION=53 FINAL_UTILIZATION_MAX=50 \
+		openroad -exit -no_splash scripts/check_layout.tcl > $(ROUTE_DIR)/check_layout_bad.log 2>&1; then \
+		echo "layout check passed a bad input"; exit 1; fi
+	grep -E "^FAIL" $(ROUTE_DIR)/check_layout_bad.log
+
+check-pins-bad: $(ROUTE_DIR)/final.def
+	-PLACED_DEF=$< PIN_LISTS="tests/cases/pins_afe_swapped.txt flow/pins_uplink.txt" \
+		openroad -exit -no_splash scripts/check_floorplan.tcl > $(ROUTE_DIR)/check_pins_bad.log 2>&1
+	@grep -E "^FAIL: ([0-9]+ )?($(PIN_LINES))" $(ROUTE_DIR)/check_pins_bad.log
+
+check-topmetal2-bad:
+	@mkdir -p $(ROUTE_DIR)
+	python3 -c "import klayout.db as db; layout = db.Layout(); layout.dbu = 0.001; \
+		top = layout.create_cell('cwd_rx'); top.shapes(layout.layer(134, 0)).insert(db.Box(0, 0, 10000, 60000)); \
+		layout.write('$(ROUTE_DIR)/topmetal2_bad.gds')"
+	if klayout -b -r scripts/check_topmetal2.py -rd gds=$(ROUTE_DIR)/topmetal2_bad.gds; then \
+		echo "TopMetal2 check passed a bad input"; exit 1; fi
+
+# Picture of the routed layout
+.PHONY: routed-image
+routed-image: doc/images/routed.png
+doc/images/routed.png: $(ROUTE_DIR)/final.def scripts/placed_image.tcl
+	@mkdir -p $(dir $@)
+	PLACED_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/placed_image.tcl > $(ROUTE_DIR)/routed_image.log 2>&1
+
+# Sign-off
+# The sign-off command runs alone. It takes about 35 minutes on 8 cores at
+# this size, most of it in the kit's extra DRC rules.
+.PHONY: signoff-run signoff
+signoff-run: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/final.def build/flow/synth/cwd_rx.v
+	signoff run signoff/cwd_rx.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) --record > $(ROUTE_DIR)/signoff.log 2>&1; \
+		status=$$?; tail -40 $(ROUTE_DIR)/signoff.log; exit $$status
+
+# From a clean checkout: every stage to the GDS, the sign-off command, then
+# our own checks. A failing sign-off does not stop the own checks.
+signoff: final-timing
+	-$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory backend-checks
+	@tail -1 $(ROUTE_DIR)/signoff.log | grep -q "SIGNOFF PASS"
