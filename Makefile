@@ -21,6 +21,12 @@ help:
 	@echo "make bench            every testbench run on the RTL"
 	@echo "make xcheck           four-state check of the control outputs"
 	@echo "make scan-sim         scan shift simulation of the newest netlist"
+	@echo "make cts | grt | route | eco | final   clock tree to GDS in build/route"
+	@echo "make final-timing     routed timing in both modes at both corners"
+	@echo "make backend-checks   clock, layout, pin and TopMetal2 checks of the final layout"
+	@echo "make routed-image     doc/images/routed.png"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff"
+	@echo "make signoff          every stage from a clean checkout, the sign-off and our own checks"
 	@echo "make ci               the continuous-integration checks"
 
 # Floorplan and scan check

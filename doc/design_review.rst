@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed twice against the requirements, by reading only. Each
 row gives a case that broke the plan, how bad it was, what the design does
-about it, and the test or run that shows it. Rows marked open have no covering
-test or run yet.
+about it, and the test or run that shows it. Where part of a case has no
+covering test, the row says so.
 
 First review
 ------------
@@ -59,15 +59,15 @@ First review
      - Engine reads in flight are held through a freeze, and command reads
        have their own capture register and use any cycle without an engine
        access.
-     - bench runs ``workload`` and ``commands`` (coefficient reads during
-       acquisition)
+     - bench run ``workload`` (set 7 written and read back during
+       acquisition, with the enable dropping)
    * - DR-6
      - medium
      - A DC clear sent while the enable is low met a stopped clock and was
        lost.
      - Clears are held until the next frame boundary and travel with the
        samples.
-     - bench run ``config`` (clear during a long enable-low period)
+     - bench run ``kbounds`` (a clear sent during 5,000 enable-low cycles)
    * - DR-7
      - medium
      - Collisions on one register or resource had no stated outcome.
@@ -78,7 +78,8 @@ First review
      - With scan_en held by case analysis in both modes, its buffer tree was
        never built or timed.
      - In shift only scan_mode is held. scan_en is a timed input.
-     - sign-off timing in ``shift`` (open until the first whole sign-off run)
+     - sign-off timing in ``shift`` at every corner (run signoff-2), with
+       hold repaired in shift as well (run route-1)
    * - DR-9
      - medium
      - The outline was sized from the area before scan insertion, so placement
@@ -109,14 +110,14 @@ First review
        between the command logic and the lanes.
      - Each lane holds its own shadow and active steering, fed by a pipelined
        bus.
-     - placed timing of the lane paths
+     - placed and routed timing of the lane paths (runs place-4, signoff-2)
    * - DR-14
      - low
      - Scan shift drives random enables into the macros and overwrites the
        coefficient sets.
      - The wrappers hold the macros disabled in scan mode.
-     - scan shift simulation, then a coefficient read-back (open until the
-       chains are stitched)
+     - ``make scan-sim``: a pattern through all eight chains of the routed
+       netlist, then every coefficient word read back unchanged
 
 The first review also left points for the specification to settle, which it
 now does: the alias rejection that each stage must reach (35 dB, counting the
@@ -164,7 +165,8 @@ Second review
      - The core reset is synchronized on both edges, and the bank's address,
        data and write enable come from registers without reset, so a reset
        can only cancel a write.
-     - reasoning only; recovery and removal are checked at sign-off
+     - reasoning only, which no simulation can show; recovery and removal of
+       the reset tree pass at sign-off (run signoff-2)
    * - R2-4
      - medium
      - The plan's sizing rule would remove receive elements to match a cell

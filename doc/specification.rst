@@ -401,22 +401,28 @@ buffer entry, and the prefetch queue that keeps one word per cycle at the
 port were not in the plan. The lanes carry a shadow and an active steering
 register each.
 
-The outline follows from the synthesized netlist with every flop counted as
-its scan twin (63.5 um2 against 49.0) and the synthesis buffers left out:
+The RTL is frozen at the commit that fixed the output queue's head select
+(run place-4). Its synthesis gives 37,197 cells with 5,606 flops and 67 clock
+gates, and later RTL changes need a reason from a report, a review or a
+failing test.
+
+The outline follows from the synthesized netlist of the frozen RTL, with
+every flop counted as its scan twin (63.5 um2 against 49.0) and the
+synthesis buffers left out:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - standard cells, scan flops counted
-     - 647,251 um2
+   * - standard cells, scan flops and clock gates counted
+     - 635,751 um2
    * - SRAM macros (three 256x48, one 256x16)
      - 240,677 um2
    * - core at 53%, aspect 2:1
      - 1,821.6 x 907.2 um (rows and sites snapped)
    * - placed utilization
-     - 55.3%
+     - 55.2%
 
 The north row holds state bank I, the coefficient bank and state bank Q, in
 R0 against the north edge, so their pins on the bottom edge face the engines.
@@ -439,6 +445,48 @@ to the rails and never cross them, so Metal5 straps are kept to the SRAMs,
 where they cross the macros' Metal4 supply columns every 20 um. The record
 ``runs/power-grid.rst`` gives the reason in full. The static drop is measured
 by the sign-off run.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the south edge, where a trunk buffer (sg13g2_buf_16)
+sits at the pin, and the tree is built with clusters of at most 8 sinks,
+the kit's fanout limit, which binds clock nets too. Each clock gate is
+placed among its registers before the tree is built. The SRAM clock pins
+are moved four buffer levels up the tree, behind a buffer of their own below
+each macro, so the macros are clocked 0.4 to 0.6 ns before the mean register
+arrival. That serves both the 5.3 ns read path and the SRAM input hold of
+about 1 ns at the slow corner.
+
+.. list-table:: Back-end margins
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Reason
+   * - hold repair margin
+     - 0.1 ns
+     - SRAM input hold at the fast corner
+   * - routed repair guard
+     - hold under 50 ps is repaired again
+     - the sign-off extracts the fast corner with 12% less capacitance than
+       the flow's nominal rules, about 30 ps less hold
+   * - slew and load margin after global route
+     - 20%
+     - long nets from the output stage to the output buffer's pins
+   * - clock skew, slow corner
+     - at most 0.30 ns (0.205 ns measured)
+     - port registers must sit within 0.3 ns of the mean arrival
+   * - clock insertion delay, slow corner
+     - at most 1.6 ns (1.342 ns measured)
+     - our own bound, so that the top can plan its tree around a known
+       latency
+   * - port register spread
+     - at most 0.30 ns (0.106 ns measured)
+     - the specification's port budgets count from the mean arrival
+
+The block is flat, so flat timing across a hierarchy does not apply: the
+sign-off times every register of the block in one netlist.
 
 Test
 ----
