@@ -185,12 +185,20 @@ doc/images/routed.png: $(ROUTE_DIR)/final.def scripts/placed_image.tcl
 # this size, most of it in the kit's extra DRC rules.
 .PHONY: signoff-run signoff
 signoff-run: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/final.def build/flow/synth/cwd_rx.v
-	signoff run signoff/cwd_rx.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) --record > $(ROUTE_DIR)/signoff.log 2>&1; \
+	signoff run signoff/cwd_rx.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(ROUTE_DIR)/signoff.log 2>&1; \
 		status=$$?; tail -40 $(ROUTE_DIR)/signoff.log; exit $$status
 
+# After a change that moves the main figures, this run writes them to
+# runs/signoff.csv for the next runs to be compared with.
+.PHONY: signoff-record
+signoff-record:
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record
+
 # From a clean checkout: every stage to the GDS, the sign-off command, then
-# our own checks. A failing sign-off does not stop the own checks.
+# our own checks and the scan shift simulation. A failing sign-off does not
+# stop the own checks.
 signoff: final-timing
 	-$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory backend-checks
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(ROUTE_DIR)/final.def
 	@tail -1 $(ROUTE_DIR)/signoff.log | grep -q "SIGNOFF PASS"
