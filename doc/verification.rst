@@ -90,3 +90,83 @@ Every file holds one hexadecimal word a line, in ``$readmemh`` format.
 
 A marker must come before sample m exactly when the writes list a
 configuration register (CTRL, INC_HI, DC_CFG, DC_CLEAR or STEER) for frame m.
+
+Runs and checks
+---------------
+
+The testbench has eight runs, all under 40 s together. The sign-off command
+runs each of them on the RTL, on the synthesized netlist and on the routed
+netlist (from three random start states and from all ones), and uses them for
+coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - the stall test: enable low for 26/256 of the cycles, every sample
+       bit-exact, markers at samples 0 and 12, a coefficient set written and
+       read back during acquisition, ``FIGURE cycles_per_sample``
+   * - ``full_scale``
+     - all ones at increment 0, the largest input (DR-11)
+   * - ``impulse``
+     - a burst of 64 ones, finite response, constant input settles
+   * - ``tones``
+     - a passband and a stopband tone, 35 dB of rejection, and the sign of Q
+       from the direction of rotation, computed in the testbench
+   * - ``config``
+     - reset values, unmapped and read-only addresses, coefficient read-back,
+       the collision cases with their markers (DR-4, DR-7), DC_K with odd
+       bounds
+   * - ``kbounds``
+     - DC_K at both bounds (DR-10), a DC clear during 5,000 enable-low
+       cycles (DR-6)
+   * - ``overflow``
+     - the uplink stalled past 256 samples, the kept and dropped samples,
+       OVERFLOW and its clear, a marker kept in place behind 100 buffered
+       samples, a response ahead of samples (DR-12, R2-1)
+   * - ``resets``
+     - each reset alone and together at minimum length, at every word of a
+       packet and in each cycle of a FIFO transfer, in mid-stream, with the
+       enable held high through a core reset, and an access in the first
+       cycle after (DR-3, R2-2)
+
+Our own checks outside the sign-off command, and the bad input that each
+was seen to fail on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Seen to fail on
+   * - model self-check
+     - ``make model-check``
+     - a copy of the model with the sign of Q flipped
+   * - four-state control outputs
+     - ``make xcheck``
+     - its first run, where ``cmd_ready`` was unknown at the first fabric
+       edge because the resets started low at time zero with no edge
+   * - floorplan and scan targets
+     - ``make check-floorplan``
+     - ``make check-floorplan-bad`` (two AFE pins swapped)
+   * - outline and utilization of the final layout
+     - ``make check-layout``
+     - ``make check-layout-bad``
+   * - pin side and order of the final layout
+     - ``make check-pins``
+     - ``make check-pins-bad``
+   * - skew, insertion delay, port spread, clock slew
+     - ``make clock-report``
+     - ``make clock-report-bad``
+   * - nothing on TopMetal2
+     - ``make check-topmetal2``
+     - ``make check-topmetal2-bad``
+   * - scan shift through every chain
+     - ``make scan-sim``
+     - ``make scan-sim-broken`` (one scan input tied low)
+   * - equivalence of the placed netlist and the RTL
+     - ``make equivalence``
+     - one gate changed in a scratch copy of the placed netlist
+       (``runs/equivalence.rst``)
