@@ -73,5 +73,12 @@ ci-function:
 	signoff run signoff/cwd_rx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 
 # Continuous integration
+# Each step stops make when it fails, so the last line is reached only when
+# all four have passed.
 .PHONY: ci
-ci: model-check ci-function xcheck ci-flow
+ci:
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: 4 passed, 0 failed"
