@@ -181,7 +181,11 @@ Coefficient design
 ------------------
 
 The model designs the eight coefficient sets by windowed sinc with a Hamming
-window, normalizes each filter to unit DC gain and quantizes to Q1.15. Each
+window, as "FIR Filter Coefficients and Windowed-Sinc Design" describes in its
+section Designing with FIR Filter Coefficients and Windowed-Sinc Design,
+normalizes each filter to unit DC gain and quantizes to Q1.15. The checks
+follow the same document's section Checking Coefficients Before Loading
+Firmware. Each
 filter's quantized taps then sum to exactly 32,768: the rounding error, which
 is a count or two, is moved onto the centre tap. The model checks that sum and
 the impulse response (an impulse into the model's own filter returns the
