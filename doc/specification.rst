@@ -70,7 +70,8 @@ adder trees sum all elements:
 
    u_I(n) = sum over e of i_e(n),  u_Q(n) = sum over e of q_e(n)
 
-With |C|, |S| at most 255 the sums lie within +-8,160 and fit 14 bits.
+With C and S at most 255 in magnitude, the sums lie within +-8,160 and fit 14
+bits.
 
 CIC
 ~~~

@@ -1,5 +1,5 @@
 Clock tree and routing
-=====================
+======================
 
 The back end starts from the placed database and builds the clock tree,
 routes, fills and streams the GDS. The first complete pass (route-1) took
