@@ -17,3 +17,4 @@ route-2,detailed route,0.855,0.0,0.011,,0,689940,56.7,extracted; hold at the fas
 route-2,eco,0.855,0.0,0.128,,0,693039,56.9,442 hold buffers; extracted at slow and fast; shift WNS 4.315 and hold 0.128
 signoff-2,sign-off,0.830,0.0,0.116,,0,699867,56.9,SIGNOFF PASS; both modes at slow, typical and fast; DRC and LVS clean
 route-3,global route,-2.71,-8.06,,6640,,,,inclusive region for the output stage below the output buffer; congestion and timing far worse; stopped, route-2 kept
+signoff-3,sign-off,0.830,0.0,0.116,,0,699867,56.9,make signoff from a clean checkout of 63fde1d; SIGNOFF PASS with record compared; own checks and scan simulation pass
