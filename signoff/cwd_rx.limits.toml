@@ -77,3 +77,13 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 2048
+
+# Outline: a 2:1 rectangle at 53% starting utilization. At RTL freeze the
+# synthesized netlist has 635,751 um2 of cells (scan flops and clock gates
+# in, synthesis buffers out) and 240,677 um2 of macros, so the core is
+# (635,751 + 240,677) / 0.53 = 1,653,638 um2, about 1,818.6 x 909.3 um, and
+# the die with its margin ring of about 11.3 um is 1,716,000 um2. The bar
+# allows 0.5% for snapping the core to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 1725000
