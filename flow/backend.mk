@@ -20,8 +20,11 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
-# The layer adjustments stand in FASTROUTE_TCL. Slew, load and antennas are
-# repaired again in our own hook, with margins.
+# The layer adjustments stand in FASTROUTE_TCL. Each input port gets an
+# antenna diode before routing. Slew, load and antennas are repaired again in
+# our own hook, with margins.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/port_diodes.tcl
+export PORT_DIODE_CELL = sg13g2_antennanp
 export SKIP_ANTENNA_REPAIR = 1
 export ANTENNA_RATIO_MARGIN = 30
 export ROUTED_SLEW_MARGIN = 20

@@ -44,7 +44,9 @@ export MACRO_OUTPUT_BUFFER = u_output.u_buffer.*
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_CHANNEL = 40
-export MACRO_OUTPUT_BAND = 200
+# The band below the output buffer holds the output stage and the command
+# logic at the placement density (doc/specification.rst, Size and floorplan).
+export MACRO_OUTPUT_BAND = 400
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 
 # Power grid

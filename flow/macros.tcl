@@ -1,8 +1,8 @@
 # SRAM placement
 # The state banks and the coefficient bank sit against the north edge, in
 # R0 so that their pins on the bottom edge face the engines below. The
-# output buffer sits flush with the east edge above a band for the output
-# stage and the command logic.
+# output buffer sits near the east edge above a band for the output stage
+# and the command logic.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -48,9 +48,12 @@ foreach inst [list $state_i $coefficients $state_q] {
 }
 
 # Output buffer
+# It stands one channel off the east edge. Output stage nets from the
+# registers north of it run down that channel to its pins, which the die
+# margin alone could not carry.
 set master [$output_buffer getMaster]
 $output_buffer setOrient R0
-$output_buffer setLocation [expr {[$core xMax] - [$master getWidth]}] \
+$output_buffer setLocation [expr {[$core xMax] - $channel - [$master getWidth]}] \
     [expr {[$core yMin] + [to_dbu $::env(MACRO_OUTPUT_BAND)]}]
 $output_buffer setPlacementStatus FIRM
 
@@ -65,9 +68,9 @@ foreach inst [list $state_i $coefficients $state_q $output_buffer] {
 }
 
 # Channels
-# The placer likes to fill the gaps between the north macros, and global
-# routing then overflows at their mouths. A soft blockage keeps them for
-# buffers only.
+# The placer likes to fill the gaps between the north macros and the one
+# east of the output buffer, and global routing then overflows at their
+# mouths. A soft blockage keeps them for buffers only.
 foreach {west east} [list $state_i $coefficients $coefficients $state_q] {
     set west_box [$west getBBox]
     set east_box [$east getBBox]
@@ -75,3 +78,7 @@ foreach {west east} [list $state_i $coefficients $coefficients $state_q] {
         [$east_box xMin] [$west_box yMax]]
     $blockage setSoft
 }
+set buffer_box [$output_buffer getBBox]
+set blockage [odb::dbBlockage_create $block [$buffer_box xMax] [$buffer_box yMin] \
+    [$core xMax] [$buffer_box yMax]]
+$blockage setSoft
