@@ -32,7 +32,8 @@ run_laypnr = $(LAYPNR) -threads $(FLOW_THREADS) -exit $(1) > $(ROUTE_DIR)/$(2).l
 $(ROUTE_DIR)/sums/cts.sum: FORCE $(PLACE_DEF) $(BACKEND_SETTINGS) flow/cts_prepare.tcl flow/cts_repair.tcl \
 		constraints/cwd_rx_func.sdc constraints/cwd_rx_shift.sdc
 	$(content_sum)
-$(ROUTE_DIR)/sums/grt.sum: FORCE $(ROUTE_DIR)/cts.def $(BACKEND_SETTINGS) flow/layers.tcl flow/route_repair.tcl
+$(ROUTE_DIR)/sums/grt.sum: FORCE $(ROUTE_DIR)/cts.def $(BACKEND_SETTINGS) flow/layers.tcl flow/route_repair.tcl \
+		flow/port_diodes.tcl
 	$(content_sum)
 $(ROUTE_DIR)/sums/route.sum: FORCE $(ROUTE_DIR)/grt.txt $(BACKEND_SETTINGS)
 	$(content_sum)
