@@ -432,12 +432,34 @@ synthesis buffers left out:
 The north row holds state bank I, the coefficient bank and state bank Q, in
 R0 against the north edge, so their pins on the bottom edge face the engines.
 The coefficient bank sits between the state banks because one read feeds
-both engines. The output buffer is flush with the east edge in R0, 200 um
-above the south edge, so its read data runs straight down to the ``out_*``
-pins, and the command logic and output stage fill the band below it. Macros
+both engines. The output buffer sits in R0 one 40 um channel west of the
+east edge, so its read data runs straight down to the ``out_*`` pins. Macros
 have 10 um halos and at least 40 um channels with soft blockages. Pins are on
 Metal4 along the south edge, the AFE list west of the output buffer and the
 uplink list under it.
+
+The band below the output buffer is sized so that the output stage and the
+command logic fit in it at the placement density of 0.60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - output stage and command path cells, synthesis
+     - 57,892 + 46,469 um2
+   * - their 1,324 flops as scan twins (14.5 um2 each)
+     - 19,200 um2
+   * - clock tree and repairs (15%)
+     - 142,100 um2 in all
+   * - at a density of 0.60, over the buffer's 596.5 um width
+     - 397 um, so the band is 400 um
+
+With the band at 200 um, about 350 output stage registers sat north of the
+buffer, and their nets to its pins ran down the die margin east of it, which
+global routing could not carry (``runs/route-4-east-channel.rst``). The
+channel east of the buffer gives those nets a way past it that is not the
+die margin.
 
 Power grid
 ~~~~~~~~~~
