@@ -94,3 +94,22 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 what = "unread_input"
 names = ["cmd_data[12]", "cmd_data[13]"]
 reason = "bits 13:12 of a command header are ignored by the command format, and payload words carry data in bits 7:0 only"
+
+# Hand-off views, each equal to the copy that make handoff just wrote. The
+# manifest of the rebuilt-only views is left out, because the GDS carries
+# its write date and so changes with every build.
+[[rebuilt]]
+committed = "views/cwd_rx.lef"
+built = "build/handoff/cwd_rx.lef"
+
+[[rebuilt]]
+committed = "views/cwd_rx_*.lib"
+built = "build/handoff/cwd_rx_*.lib"
+
+[[rebuilt]]
+committed = "views/cwd_rx_*.sdc"
+built = "build/handoff/cwd_rx_*.sdc"
+
+[[rebuilt]]
+committed = "views/cwd_rx_scan.txt"
+built = "build/handoff/cwd_rx_scan.txt"
