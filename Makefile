@@ -29,19 +29,6 @@ help:
 	@echo "make signoff          every stage from a clean checkout, the sign-off and our own checks"
 	@echo "make ci               the continuous-integration checks"
 
-# Floorplan and scan check
-.PHONY: check-floorplan check-floorplan-bad
-check-floorplan: $(FLOW_DIR)/place.def
-	PLACED_DEF=$< openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
-		status=$$?; grep -E "^(FAIL|floorplan check)" $(FLOW_DIR)/check_floorplan.log; exit $$status
-
-# The check has to fail on pin lists in which two AFE pins are swapped.
-check-floorplan-bad: $(FLOW_DIR)/place.def
-	if PLACED_DEF=$< PIN_LISTS="tests/cases/pins_afe_swapped.txt flow/pins_uplink.txt" \
-		openroad -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
-		echo "floorplan check passed a swapped pin list"; exit 1; fi
-	grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log
-
 # Early sign-off of the constraints on the placed design
 .PHONY: early
 early: $(FLOW_DIR)/place.def

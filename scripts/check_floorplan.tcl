@@ -1,5 +1,5 @@
 # Floorplan and scan check of the placed design against the flow's settings
-# Run in openroad with PLACED_DEF set; PIN_LISTS may point at other lists.
+# PIN_LISTS may name other pin lists than the flow's.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
@@ -99,7 +99,9 @@ foreach inst $north {
 if {$output_buffer ne ""} {
     set box [$output_buffer getBBox]
     set band [um [expr {[$box yMin] - [$core yMin]}]]
-    check [expr {[$box xMax] == [$core xMax]}] "output buffer flush with the east edge"
+    set east_channel [um [expr {[$core xMax] - [$box xMax]}]]
+    check [expr {abs($east_channel - [dict get $settings MACRO_CHANNEL]) < 1}] \
+        [format "channel of %.1f um east of the output buffer" $east_channel]
     check [expr {abs($band - [dict get $settings MACRO_OUTPUT_BAND]) < 4}] [format "band of %.1f um below the output buffer" $band]
 }
 
@@ -121,7 +123,7 @@ foreach inst $macros {
     }
     check $covered "[$inst getName] has a halo of [dict get $settings MACRO_HALO] um"
 }
-check [expr {$soft >= [llength $north] - 1}] "$soft soft blockages for the channels between the north macros"
+check [expr {$soft >= [llength $north]}] "$soft soft blockages for the channels between the north macros and east of the output buffer"
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue

@@ -1,6 +1,5 @@
 # Outline and utilization of the final layout
-# Run in openroad with FINAL_DEF, FLOORPLAN_ASPECT, FLOORPLAN_UTILIZATION and
-# FINAL_UTILIZATION_MAX set. Filler cells are not counted.
+# Filler cells are not counted.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 read_lef $platform/lef/sg13g2_tech.lef

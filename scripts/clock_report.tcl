@@ -1,34 +1,41 @@
 # Clock tree figures of the routed layout at one corner and one mode
-# Run in openroad with ROUTED_DEF, CORNER (slow or fast) and MODE_SDC set.
-# Prints skew, insertion delay and the spread of the port registers around
-# the mean arrival, and clock pin slews where the SDC limits them. Exits 1
+# With WRITE_SPEF set, the script only extracts the layout into that file.
+# Otherwise it reads ROUTED_DEF with the SPEF named by READ_SPEF, and exits 1
 # when a figure is over its limit.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set corner $::env(CORNER)
 set macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $macros {
     read_lef $sram/lef/$macro.lef
+}
+
+# Extraction
+# The rules file has one corner, so one SPEF serves both corners and modes.
+if {[info exists ::env(WRITE_SPEF)]} {
+    read_def $::env(ROUTED_DEF)
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(WRITE_SPEF)
+    exit 0
+}
+
+# Timing at the corner
+set corner $::env(CORNER)
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $macros {
     read_liberty $sram/lib/${macro}_$macro_corner.lib
 }
 read_def $::env(ROUTED_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-
-# Extracted parasitics reach the timer only through a SPEF file.
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $::env(REPORT_DIR)/clock_$corner.spef
-write_spef $spef
-read_spef $spef
+read_spef $::env(READ_SPEF)
 
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
