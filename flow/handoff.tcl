@@ -1,14 +1,10 @@
-# Corner-free hand-off views of the routed block
+# Abstract and netlist of the routed block
 set out $::env(HANDOFF_DIR)
 
 foreach lef $::env(HANDOFF_LEFS) {
     read_lef $lef
 }
 read_def $::env(FINAL_DEF)
-
-# Nominal parasitics, which the corner files scale
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/cwd_rx_typ.spef
 
 # Abstract before the antenna values, and the netlist with its scan chains
 write_abstract_lef -bloat_occupied_layers $out/abstract.lef

@@ -61,11 +61,15 @@ set wrapper_file $dir/wrapper_${mode}_$corner.v
 # written at both. Input slacks agree to 0.1 ps, because the model's arcs
 # are the block's own delays. At an output the flat block earns credit for
 # the clock path that the launch register shares with the budget's
-# reference register, which the model cannot see (up to 41 ps at the fast
-# corner), and table lookups moved a few outputs by another 5 ps. So a model
-# may be pessimistic by up to 50 ps, and optimistic by 5 ps at most.
+# reference register, which the model cannot see. That credit is the 10%
+# between the late and early derates on the shared path, so it is at most
+# a tenth of the insertion delay: 150 ps at the slow corner (1.50 ns) and
+# 70 ps at the fast one (0.68 ns). Registers that share only the trunk with
+# the reference register lose about 29 ps at the slow corner, and those in
+# its own branch about 117 ps. Table lookups move a few outputs by another
+# 5 ps, so a model may be optimistic by 5 ps at most.
 set optimistic_ps 5.0
-set pessimistic_ps 50.0
+set pessimistic_ps [dict get {slow 150.0 typ 110.0 fast 70.0} $corner]
 set judged [expr {$corner eq "slow" ? "setup" : "hold"}]
 
 # The reset ports are bounded by set_max_delay -ignore_clock_latency. The
