@@ -62,12 +62,23 @@ $(HANDOFF_DIR)/views_%.sdc: constraints/cwd_rx_%.sdc
 	@mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" $< > $@
 
-# Nominal parasitics, abstract and netlist in one session
-$(HANDOFF_DIR)/cwd_rx_typ.spef $(HANDOFF_DIR)/abstract.lef $(HANDOFF_DIR)/cwd_rx.v &: $(handoff_def) flow/handoff.tcl
+# Abstract and netlist
+$(HANDOFF_DIR)/abstract.lef $(HANDOFF_DIR)/cwd_rx.v &: $(handoff_def) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "layout views from $(HANDOFF_FINAL_DEF)"
 	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEFS="$(HANDOFF_LEFS)" FINAL_DEF=$(HANDOFF_FINAL_DEF) \
-		RCX_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules $(call run_handoff,layout,flow/handoff.tcl)
+		$(call run_handoff,layout,flow/handoff.tcl)
+
+# Nominal parasitics
+# laypnr's extraction gives each via stack a fraction of the technology
+# LEF's 20 ohm a cut, so OpenROAD extracts, as the sign-off does.
+$(HANDOFF_DIR)/cwd_rx_typ.spef: $(handoff_def) flow/handoff_extract.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "parasitics from $(HANDOFF_FINAL_DEF)"
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEFS="$(HANDOFF_LEFS)" FINAL_DEF=$(HANDOFF_FINAL_DEF) \
+		RCX_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules openroad -threads $(HANDOFF_THREADS) -exit -no_splash \
+		flow/handoff_extract.tcl > $(HANDOFF_DIR)/extract.log 2>&1 \
+		|| (grep -E "^FAIL|ERROR" $(HANDOFF_DIR)/extract.log; tail -5 $(HANDOFF_DIR)/extract.log; exit 1)
 
 $(HANDOFF_DIR)/cwd_rx_slow.spef $(HANDOFF_DIR)/cwd_rx_fast.spef &: $(HANDOFF_DIR)/cwd_rx_typ.spef flow/handoff_spef.tcl
 	@HANDOFF_DIR=$(HANDOFF_DIR) tclsh flow/handoff_spef.tcl
@@ -183,3 +194,11 @@ lef-antenna-bad: $(HANDOFF_DIR)/abstract.lef $(handoff_def)
 		$(LAYPNR) -threads $(HANDOFF_THREADS) -exit scripts/lef_antenna.tcl > $(VIEWS_BAD_DIR)/vdd_metal5.log 2>&1; then \
 		echo "antenna script passed a VDD pin on Metal5"; exit 1; fi
 	@grep "^FAIL" $(VIEWS_BAD_DIR)/vdd_metal5.log
+
+# Pin table of the integration notes, from the final DEF
+handoff: doc/pin_table.rst
+doc/pin_table.rst: $(handoff_def) scripts/pin_table.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@PIN_TABLE_LEFS="$(HANDOFF_LEFS)" FINAL_DEF=$(HANDOFF_FINAL_DEF) PIN_TABLE=$@ \
+		$(call run_handoff,pin_table,scripts/pin_table.tcl)
+	@grep "^pin table" $(HANDOFF_DIR)/pin_table.log
