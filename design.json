@@ -42,7 +42,8 @@
       "+test=config +seed=5",
       "+test=kbounds +seed=6",
       "+test=overflow +seed=7",
-      "+test=resets +seed=8"
+      "+test=resets +seed=8",
+      "+test=marker_drop +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

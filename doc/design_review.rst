@@ -147,9 +147,10 @@ Second review
      - One marker flag is kept beside each buffer entry and written with the
        sample. The marker is sent just before that entry, and passes to the
        next stored sample if its own is dropped.
-     - bench run ``overflow`` (a marker for frame 100 while about 100
-       samples wait behind a stalled uplink); marker passing over a dropped
-       sample has no top-level run yet
+     - bench runs ``overflow`` (a marker for frame 100 while about 100
+       samples wait behind a stalled uplink) and ``marker_drop`` (the
+       marker of dropped sample 256 comes out before sample 258, the next
+       one stored)
    * - R2-2
      - high
      - A core reset alone after a header leaves the sender's first payload

@@ -90,14 +90,20 @@ Every file holds one hexadecimal word a line, in ``$readmemh`` format.
 
 A marker must come before sample m exactly when the writes list a
 configuration register (CTRL, INC_HI, DC_CFG, DC_CLEAR or STEER) for frame m.
+If sample m is dropped at a full buffer, its marker comes before the next
+sample that is stored instead.
 
 Runs and checks
 ---------------
 
-The testbench has eight runs, all under 40 s together. The sign-off command
-runs each of them on the RTL, on the synthesized netlist and on the routed
-netlist (from three random start states and from all ones), and uses them for
-coverage and mutants.
+The testbench has nine runs, about 20 s together in Verilator against the
+sign-off's limit of 40 s. ``make bench`` runs them in the simulator and
+``make bench-verilator`` in Verilator, both from the list in ``design.json``.
+A run passes when its last verdict line is BENCH PASS, it printed no error
+and its exit code is 0. The sign-off command builds its own copy of the
+testbench in Verilator, runs each of them on the RTL, on the synthesized
+netlist and on the routed netlist (from three random start states and from
+all ones), and uses them for coverage and mutants.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +132,12 @@ coverage and mutants.
      - the uplink stalled past 256 samples, the kept and dropped samples,
        OVERFLOW and its clear, a marker kept in place behind 100 buffered
        samples, a response ahead of samples (DR-12, R2-1)
+   * - ``marker_drop``
+     - the uplink stalled until samples 256 and 257 are dropped at the full
+       buffer, where sample 256 carries the marker of a DC clear. The marker
+       must come before sample 258 and no other sample, OVERFLOW must read 0
+       before the drop and 1 after it until a write of 1 clears it, and every
+       stored sample is bit-exact (R2-1)
    * - ``resets``
      - each reset alone and together at minimum length, at every word of a
        packet and in each cycle of a FIFO transfer, in mid-stream, with the
@@ -144,6 +156,14 @@ was seen to fail on:
    * - model self-check
      - ``make model-check``
      - a copy of the model with the sign of Q flipped
+   * - testbench runs in the simulator
+     - ``make bench``
+     - a scratch copy of the RTL whose output stage drops a marker together
+       with its sample (``marker_drop`` fails)
+   * - run list read from ``design.json``
+     - ``make bench``, ``make bench-verilator``
+     - ``make bench-runs-bad`` (``tests/cases/design_no_bench.json``, with
+       no plusargs list)
    * - four-state control outputs
      - ``make xcheck``
      - its first run, where ``cmd_ready`` was unknown at the first fabric

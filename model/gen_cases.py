@@ -121,7 +121,14 @@ def cases():
         writes=setup(0, 0, 4, 12, [8] * cm.ELEMENTS) + [(100, cm.DC_CFG, 12 << 8 | 4)],
     )
 
-    return [workload, full_scale, impulse, tone_pass, tone_stop, config, kbounds, overflow]
+    # The clear at frame 256 meets a full buffer, so its marker has to pass
+    # over the dropped samples to the next one stored
+    marker_drop = Case(
+        "marker_drop", 264, dc=500,
+        writes=setup(0, 0, 4, 12, [8] * cm.ELEMENTS) + [(256, cm.DC_CLEAR, 1)],
+    )
+
+    return [workload, full_scale, impulse, tone_pass, tone_stop, config, kbounds, overflow, marker_drop]
 
 
 def hex_file(words, digits):

@@ -1127,6 +1127,36 @@ module cwd_rx_tb;
                        m, stage5_i[m], stage5_q[m], settled_i, settled_q));
   endtask
 
+  // The buffer is full from sample 255 on, and out_ready stays low until
+  // sample 257 has been dropped too. The DC clear of frame 256 changes the
+  // samples after it, so its marker must pass over both dropped samples and
+  // come out right before sample 258. The read in the stall is decoded
+  // before the first drop, so it must find OVERFLOW still clear.
+  task automatic test_marker_drop();
+    start_run();
+    out_ready_mode = READY_LOW;
+    start_case("marker_drop");
+    drop_first = 256;
+    drop_count = 2;
+    wait_bits(longint'(FRAME) * 256 + 1024);
+    read_register(ADDR_STATUS, 16'h0000);
+    wait_bits(longint'(FRAME) * 258 + 1024);
+    if (next_index != 0)
+      fail($sformatf("%0d samples left with out_ready low", next_index));
+    marker_expected[256] = 1'b0;
+    marker_expected[258] = 1'b1;
+    out_ready_mode = READY_HIGH;
+    wait_samples(sample_total);
+    stop_case();
+    wait_responses();
+
+    read_register(ADDR_STATUS, 16'h0001);
+    read_register(ADDR_LEVEL, 16'h0000);
+    write_register(ADDR_STATUS, 16'h0001);
+    read_register(ADDR_STATUS, 16'h0000);
+    wait_responses();
+  endtask
+
   // A write whose words straddle a reset, and the register read back after.
   // Words offered during a core reset may be taken in the three fabric cycles
   // before cmd_ready falls and are then discarded, so the first read after a
@@ -1267,7 +1297,7 @@ module cwd_rx_tb;
     realtime limit;
     #1;
     case (test_name)
-      "overflow": limit = 800_000.0 * period_ns;
+      "overflow", "marker_drop": limit = 800_000.0 * period_ns;
       "tones": limit = 200_000.0 * period_ns;
       default: limit = 150_000.0 * period_ns;
     endcase
@@ -1311,6 +1341,7 @@ module cwd_rx_tb;
       "config": test_config();
       "kbounds": test_kbounds();
       "overflow": test_overflow();
+      "marker_drop": test_marker_drop();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
