@@ -18,14 +18,23 @@ help:
 	@echo "make placed-image     doc/images/placed.png"
 	@echo "make ci-flow          all of the above that CI runs"
 	@echo "make model            case files from the reference model"
-	@echo "make bench            every testbench run on the RTL"
+	@echo "make bench            every testbench run on the RTL in the simulator"
+	@echo "make bench-verilator  the same runs in Verilator, as the sign-off builds them"
+	@echo "make bench-runs-bad   the run list reader on a design file without runs"
 	@echo "make xcheck           four-state check of the control outputs"
 	@echo "make scan-sim         scan shift simulation of the newest netlist"
 	@echo "make cts | grt | route | eco | final   clock tree to GDS in build/route"
 	@echo "make final-timing     routed timing in both modes at both corners"
 	@echo "make backend-checks   clock, layout, pin and TopMetal2 checks of the final layout"
 	@echo "make routed-image     doc/images/routed.png"
-	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff, views/"
+	@echo "make check-views      the timing models against the block, and the SPEF corners"
+	@echo "make views-checks-bad the view checks on their bad inputs"
+	@echo "make grid-current     current density of the power grid at the workload's power"
+	@echo "make grid-feeds       static drop with the straps fed at fewer points"
+	@echo "make grid-current-bad the grid current check with limits it must fail"
+	@echo "make worst-paths      worst setup and hold paths of the final layout, runs/worst-paths.txt"
+	@echo "make worst-paths-bad  the worst-path report on constraints without clocks"
 	@echo "make signoff          every stage from a clean checkout, the sign-off and our own checks"
 	@echo "make ci               the continuous-integration checks"
 
@@ -61,11 +70,13 @@ ci-function:
 
 # Continuous integration
 # Each step stops make when it fails, so the last line is reached only when
-# all four have passed.
+# all six have passed.
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory bench-runs-bad
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
