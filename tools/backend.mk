@@ -119,11 +119,15 @@ signoff-run: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/final.def build/flow/synth/cwd_
 signoff-record:
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record
 
-# From a clean checkout: every stage to the GDS, the sign-off command, then
-# our own checks and the scan shift simulation. A failing sign-off does not
-# stop the own checks.
+# From a clean checkout: every stage to the GDS, the hand-off views that the
+# sign-off compares with the committed ones, the sign-off command, then our
+# own checks, the grid and path reports and the scan shift simulation. A
+# failing sign-off does not stop the own checks.
 signoff: final-timing
+	$(MAKE) --no-print-directory handoff
 	-$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory backend-checks
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory grid-current worst-paths
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ROUTE_DIR)/final.def
 	@tail -1 $(ROUTE_DIR)/signoff.log | grep -q "SIGNOFF PASS"

@@ -44,12 +44,14 @@ handoff_gds := $(abspath $(HANDOFF_FINAL_GDS))
 run_handoff = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit $(2) > $(HANDOFF_DIR)/$(1).log 2>&1 \
 	|| (grep -E "^FAIL|ERROR" $(HANDOFF_DIR)/$(1).log; tail -5 $(HANDOFF_DIR)/$(1).log; exit 1)
 
-.PHONY: handoff
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED) $(HANDOFF_REBUILT)) $(addprefix $(VIEWS_DIR)/,$(HANDOFF_COMMITTED))
+.PHONY: handoff views
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED) $(HANDOFF_REBUILT))
 
-$(VIEWS_DIR)/%: $(HANDOFF_DIR)/%
-	@mkdir -p $(dir $@)
-	cp $< $@
+# The committed copies change only on request, so that the sign-off's
+# comparison of views/ with build/handoff/ means something.
+views: handoff
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(VIEWS_DIR)/
 
 # Layout, constraints and the copies without the port driving cell
 $(HANDOFF_DIR)/cwd_rx.gds: $(handoff_gds)
