@@ -1,15 +1,15 @@
 name,figure,value
 cwd_rx,bench_cycles_per_sample,2048
-cwd_rx,cell_area_um2,699867
+cwd_rx,cell_area_um2,698225
 cwd_rx,core_area_um2,1.65256e+06
 cwd_rx,die_area_um2,1.71494e+06
-cwd_rx,excepted_endpoints,11386
+cwd_rx,excepted_endpoints,11394
 cwd_rx,exceptions,19
-cwd_rx,hold_slack_ns,0.115723
+cwd_rx,hold_slack_ns,0.065944
 cwd_rx,max_delays_ns,22
 cwd_rx,period_ns,7
-cwd_rx,power_mw,42.5314
-cwd_rx,setup_slack_ns,0.829724
+cwd_rx,power_mw,42.4058
+cwd_rx,setup_slack_ns,0.761463
 cwd_rx,synth_cells,37193
-cwd_rx,timed_endpoints,39695
-cwd_rx,wire_length_um,1.62301e+06
+cwd_rx,timed_endpoints,39699
+cwd_rx,wire_length_um,1.60527e+06
