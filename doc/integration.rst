@@ -1,87 +1,214 @@
 Integration notes
 =================
 
-cwd_rx is handed to the chip as a hard block. These notes cover what the top
-level needs to place it, connect it and time it. The ports and their
-behaviour are in :doc:`interface`, and the reasons behind the floorplan are in
-:doc:`specification`.
+cwd_rx is handed to the chip as a hard block. These notes give what the top
+level needs to place it, connect it, time it and test it. The ports and
+their behaviour are in :doc:`interface`, and the reasons behind the
+floorplan are in :doc:`specification`. The figures come from the final
+layout of release 1.0 (see :doc:`release_notes`).
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``. None of them is
-committed, because each one is rebuilt from the sources.
+``make handoff`` writes every view from the final layout into
+``build/handoff/``. The abstract, the timing models, the constraints and the
+scan chain list are committed in ``views/`` as well, and the sign-off checks
+that each committed copy equals the rebuilt one. The GDS, the netlist and
+the SPEF files are rebuilt only. ``views/MANIFEST.txt`` gives their sizes
+and SHA-256, and the release notes give those of the release.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files
      - Notes
    * - layout
      - ``cwd_rx.gds``
-     - cells, SRAM macros and fill merged
+     - cells, SRAM macros and fill merged; nothing on TopMetal2
    * - abstract
      - ``cwd_rx.lef``
-     - pins on the south edge, obstructions on Metal1 to Metal5 and
-       TopMetal1
+     - pins on the south edge, VDD and VSS on TopMetal1, antenna values on
+       every signal pin
    * - timing
-     - ``cwd_rx_slow.lib``, ``cwd_rx_fast.lib``, ``cwd_rx_typ.lib``
-     - one corner per session, written from the functional SDC without the
-       port driving cell, so the top's own drivers are not counted twice.
-       Bounds on the crossing paths (``set_max_delay -to`` pins) are not
-       carried into the models
-   * - netlist
-     - ``cwd_rx.v``
-     - the final netlist with scan chains
+     - ``cwd_rx_func_slow.lib`` to ``cwd_rx_shift_fast.lib``
+     - one model for each mode (func, shift) and corner (slow, typ, fast)
    * - parasitics
      - ``cwd_rx_slow.spef``, ``cwd_rx_typ.spef``, ``cwd_rx_fast.spef``
-     - extracted from the final layout with the flow's extraction rules,
-       which have one RC corner, so the three files hold the same values
+     - maximum RC with slow, nominal with typical, minimum RC with fast
+   * - netlist
+     - ``cwd_rx.v``
+     - the final netlist with the eight scan chains
+   * - scan
+     - ``cwd_rx_scan.txt``
+     - clock, ports, length and flop order of each chain
    * - constraints
      - ``cwd_rx_func.sdc``, ``cwd_rx_shift.sdc``
      - the block's own constraints by mode
 
-Placement at the top
---------------------
+The kit's extraction rules hold one RC corner. OpenROAD extracts the
+nominal SPEF from the final DEF, as the sign-off does, and the slow and
+fast files scale its capacitance by 1.12 and 0.88 and keep its resistance.
+Each timing model is written in a session that has only its own corner's
+Liberty and SPEF loaded, from the mode's SDC without ``set_driving_cell``,
+so the top's own drivers are not counted twice.
+
+The models carry the block's 5% on-chip variation in their input checks but
+not in their output arcs, so the top must derate the cwd_rx cell like any
+other cell. They leave out two kinds of bound, which the top does not need
+to repeat:
+
+- the bounds on the command FIFO crossings, which start and end inside the
+  block and are met there (``set_max_delay -ignore_clock_latency``, 7 ns);
+- the bounds from the reset ports to their synchronizers (5 ns in func,
+  10 ns in shift), which are met inside the block. The resets are
+  asynchronous at the top, so the top only has to keep each one low for its
+  minimum length (Resets below).
+
+Agreement of the models with the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` times a wrapper with one cwd_rx cell by each slow and
+fast model under the block's port budgets, and compares every port's slack
+with the flat routed block on the same SPEF. Setup is judged at the slow
+corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Agreement measured
+     - Agreement required
+   * - inputs
+     - within 0.1 ps
+     - model at most 5 ps optimistic
+   * - outputs, slow corner
+     - model 29 ps pessimistic, 117 ps for three ``out_data`` bits
+     - at most 150 ps pessimistic
+   * - outputs, fast corner
+     - model up to 13 ps pessimistic
+     - at most 70 ps pessimistic
+
+The flat block earns credit for the part of the clock path that an output
+register shares with the budget's reference register, which the model
+cannot see. That credit is the 10% between the late and early derates on
+the shared path, so it stays below a tenth of the insertion delay. The
+check fails on a fast model that was written with the slow Liberty loaded.
+
+Placement
+---------
 
 Every pin is on the south edge, in the order of ``flow/pins_afe.txt`` and
-``flow/pins_uplink.txt``, so the block sits with its south edge on the spine
-that carries the AFE bitstreams and the uplink. It must be placed in R0 or
-MY. A flip about the x axis would put the pins on the north side.
+``flow/pins_uplink.txt``, so the block sits with its south edge on the
+spine that carries the AFE bitstreams and the uplink. It must be placed in
+R0 or MY. A flip about the x axis would put the pins on the north side.
+The die is 1,842.1 x 931.0 um, and the core 1,821.6 x 907.2 um.
+
+Signal pins are 0.2 um wide on Metal4, at y = 0. The table is written by
+``scripts/pin_table.tcl`` from the final DEF.
+
+.. include:: pin_table.rst
 
 Power
 -----
 
-The block brings VDD and VSS out as vertical TopMetal1 straps. The top joins
-them from TopMetal2, which the block leaves empty. Nothing in the block uses
-TopMetal2, so the kit's TM2 spacing rule for wide parallel lines is the top's
-to meet.
+VDD and VSS come out as vertical TopMetal1 straps, 4 um wide, which are
+the block's supply pins. Each net has 24 straps over the full core height
+at a pitch of 75.6 um and two short pieces beside the macros. The top joins them from
+TopMetal2, which the block leaves empty, so the kit's TM2 spacing rule for
+wide parallel lines is the top's to meet.
 
-The specification allows 3% static drop per rail for the chip as a whole.
-The drops of the block and the top add, so the top's own grid must stay
-within whatever part of the 3% the block leaves; the block's figure is in the
-README's results table.
+The sign-off feeds the grid along the whole length of every TopMetal1 strap
+and reads a static drop of 0.055% (0.66 mV) at the workload's power of
+42.4 mW (run signoff-4). That figure holds only when the top feeds the
+straps the same way. Our own solution of the grid, with one activity on
+every net scaled to the same power, is more pessimistic at its worst node,
+in the rails between the last full strap and the east edge, which are fed
+from the west only. We solved it with other feeds as well
+(``make grid-feeds``, ``runs/grid-current.rst``):
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Feed of each strap
+     - Worst drop
+     - Mean drop at the cells
+   * - along its whole length
+     - 2.54 mV
+     - 0.096 mV
+   * - every 200 um
+     - 2.60 mV
+     - 0.125 mV
+   * - at both ends
+     - 3.38 mV
+     - 0.767 mV
+   * - at the south end only
+     - 5.46 mV
+     - 2.458 mV
+
+So TopMetal2 straps that cross the block at most 200 um apart, each joined
+to every TopMetal1 strap that it crosses, keep the block's drop within
+0.1 mV of the sign-off's feed. A strap carries at most 1.9 mA in any of
+these cases, 3% of the TopMetal1 limit, so the TopVia2 arrays can be sized
+for drop alone. The specification allows 3% static drop per rail for the
+chip, and the drops of the block and the top add, so the top's grid has
+2.9% of the supply, the 3% less the block's 0.055%. Taking our own worst
+node instead (0.24%) still leaves the top 2.7%.
+
+The grid's current density stays within the kit's limits with a wide
+margin. The worst element is a Metal1 rail beside a via stack at 0.21 of
+its limit, and the rail via stacks reach 0.025 of theirs.
+
+Clocks
+------
 
 ``core_clk`` must come from the AFE modulator clock and ``fabric_clk`` from
-the fabric. The two are asynchronous. Both reset ports may be driven from
-any source, because each has its own synchronizer. The minimum lengths are
-given in :doc:`interface`.
+the fabric. The two are asynchronous. The block's trees start at the clock
+pins, and the top balances its own tree to the insertion delays below
+(``make clock-report``, OpenROAD extraction at nominal RC). The trees are
+the same in both modes.
 
-In scan shift the top drives ``scan_mode`` high and keeps it there, so the
-reset synchronizers are bypassed and the SRAMs are held disabled. Chain 7
-runs on ``fabric_clk`` and the others on ``core_clk``.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay to the registers
+     - Mean
+     - Port registers from the mean
+   * - ``core_clk``
+     - slow
+     - 1.241 to 1.496 ns
+     - 1.351 ns
+     - 0.145 ns
+   * - ``core_clk``
+     - fast
+     - 0.570 to 0.679 ns
+     - 0.616 ns
+     - 0.062 ns
+   * - ``fabric_clk``
+     - slow
+     - 0.377 to 0.387 ns
+     - 0.383 ns
+     - 0.004 ns
+   * - ``fabric_clk``
+     - fast
+     - 0.165 to 0.173 ns
+     - 0.170 ns
+     - 0.004 ns
+
+The SRAM clock pins are clocked 0.52 to 0.67 ns before the mean register
+arrival at the slow corner, and 0.20 to 0.28 ns at the fast one, on
+purpose (:doc:`specification`, Clock tree). The timing models count the
+insertion delay into every arc.
 
 Timing budgets
 --------------
 
 The port budgets of the block count from the mean clock arrival at its port
 registers. The top must deliver each input within the budget below and take
-each output with the output delay given, both measured from its own clock at
-the block's pins.
+each output with the output delay given, both measured from its own clock
+at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +241,79 @@ the block's pins.
      - ``fabric_clk``
      -
      - 9 ns
+
+Resets
+------
+
+Each reset is active low, may start at any time and may come from any
+source, because each has its own synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Synchronizer
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - two stages on both edges
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles
+     - asserted at once, released through two stages
+
+What each reset clears, and how the command path clears after either one,
+is in :doc:`interface` (Resets).
+
+Antenna protection at the pins
+------------------------------
+
+Every input that the logic reads has an antenna diode (sg13g2_antennanp,
+2.0154 um2 of diffusion) beside its first gate, placed by
+``flow/port_diodes.tcl`` before global routing. ``cmd_data[12]`` and
+``cmd_data[13]`` reach no gate and have none. The abstract gives each input
+pin its ANTENNAGATEAREA, the gate area of every cell input on its net, and
+its ANTENNADIFFAREA, the diodes on that net, and each output pin the
+diffusion of the cell that drives it. For example, ``afe_bit[0]`` reaches
+one buffer input (0.1807 um2 of gate) and one diode, and ``out_valid`` is
+driven by a buffer with 0.7086 um2 of diffusion. The top's router can count
+its own wire to each pin against these figures.
+
+Scan
+----
+
+Full scan has eight chains. Chains 0 to 6 hold 781 or 782 flops each on
+``core_clk``, and chain 7 holds the 137 flops of the fabric domain on
+``fabric_clk``, so no chain crosses a clock domain and none inverts.
+``views/cwd_rx_scan.txt`` lists each chain's flops from ``scan_in`` to
+``scan_out``.
+
+The protocol:
+
+1. ``scan_mode`` goes high before the first shift and stays high for the
+   whole test. It bypasses both reset synchronizers and holds the SRAMs
+   disabled.
+2. ``core_rst_n`` and ``fabric_rst_n`` are held high (inactive) while
+   shifting. In scan mode they reach the flops directly, so a reset pulse
+   between shifts clears the flops of its domain.
+3. ``scan_en`` is high for shift and low for capture. Shift runs at up to
+   25 MHz on both clocks, and ``scan_en`` may arrive up to 10 ns after
+   the clock edge.
+4. ``scan_mode`` returns low only after the last capture, with the resets
+   asserted, before normal operation resumes.
+
+The shift simulation (``make scan-sim``) flushes a pattern through every
+chain of the routed netlist.
+
+What scan does not test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM arrays are not tested by scan, and the block has no memory BIST.
+In scan mode the macros are disabled, so their outputs hold their last read
+data, and the logic that only the SRAMs observe (the address, write data
+and write enable paths into them) is not observed by scan either. The
+macros' BIST ports are tied off: ``A_BIST_EN``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_CLK`` are 0, the BIST address,
+data and mask are 0, ``A_BM`` is all ones and ``A_DLY`` is 1. The
+coefficient bank can be written and read back through the command port. The
+state banks and the output buffer are covered only by functional patterns
+that pass samples through them.

@@ -23,3 +23,4 @@ route-5,global route,0.90,0.0,0.10,0,,,,channel and a 400 um band sized for the 
 route-6,detailed route,,,,,0,938901,57,committed route-5 floorplan at 8 threads; global route identical to route-5; design area with macros
 route-6,eco,0.827,0.0,0.053,,0,938901,57,our extraction at slow and fast; shift setup 5.116 and hold 0.094; nothing to repair above the 0.05 ns guard
 signoff-4,sign-off,0.761,0.0,0.066,0,0,698225,56.8,make signoff --record from a clean checkout of 764be1a; SIGNOFF PASS in both modes at slow typical and fast; DRC and LVS clean; views rebuilt equal; own checks and scan simulation pass
+release-1,release,0.761,0.0,0.066,0,0,698225,56.8,signoff --release on the build of signoff-4 (clean clone of 764be1a); SIGNOFF PASS with nothing open; record check passed

@@ -1,0 +1,152 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of cwd_rx is the layout of commit 764be1a, which the annotated
+tag ``v1.0`` marks. ``make signoff`` rebuilt it from a clean checkout of that
+commit and the sign-off command ended in SIGNOFF PASS with its figures
+recorded (run signoff-4). A second run of the command with ``--release`` on
+the same build ended in SIGNOFF PASS with nothing open (run release-1).
+Later commits add records and documents only, and leave the sources of the
+layout as they are.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the specification
+     - Figure
+     - Run
+   * - core clock 142.86 MHz at the slow corner, with OCV
+     - +0.761 ns worst setup slack in func at 7.0 ns
+     - signoff-4
+   * - hold at the fast corner, 50 ps uncertainty
+     - +0.066 ns in func, +0.080 ns in shift
+     - signoff-4
+   * - scan shift 25 MHz
+     - +5.043 ns worst setup slack at the slow corner
+     - signoff-4
+   * - fabric clock 50 MHz, asynchronous
+     - met in both modes, crossings bounded at 7 ns
+     - signoff-4
+   * - setup uncertainty 3%, hold uncertainty 50 ps
+     - in both SDC files, checked by the sign-off
+     - signoff-4
+   * - input and output delays at the ports
+     - as specified, from the mean arrival at the port registers; port
+       registers within 151 ps of it
+     - signoff-4
+   * - throughput of one sample per 2,048 enabled cycles
+     - 2,048
+     - signoff-4, bench
+   * - latency from the bitstream port to the CIC input, at most 8 cycles
+     - 5 cycles
+     - signoff-4, bench
+   * - stall test bit-exact on RTL and routed netlist
+     - passes on RTL, synthesized and routed netlists
+     - signoff-4, bench and gatesim
+   * - 2:1 rectangle at 53% starting utilization
+     - core 1,821.6 x 907.2 um, die 1,714,940 um2 (goal at most
+       1,725,000), 56.8% after the tree and repair
+     - signoff-4
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1,
+       TopMetal2 for the chip
+     - no wire above Metal5, no shape on TopMetal2
+     - signoff-4, ``make check-topmetal2``
+   * - static IR drop within 3% per rail
+     - 0.055% (0.66 mV) at the workload's 42.4 mW
+     - signoff-4
+   * - pins on the south edge in the AFE and packetizer order
+     - passes the pin check
+     - signoff-4, ``make check-pins``
+   * - full scan and clock gating
+     - 5,606 scan flops in 8 chains, 67 clock gates; every chain flushed
+     - signoff-4, ``make scan-sim``
+   * - size of about 31,000 cells
+     - 37,193 cells (the element count stays at 32)
+     - signoff-4
+   * - DRC and LVS without waiver
+     - 0 markers, LVS clean
+     - signoff-4
+
+Closed in this release
+----------------------
+
+- Global routing of the east die margin: the output buffer stands one
+  channel off the east edge above a band sized for the output stage and the
+  command logic, and global routing leaves no gcell edge over the adjusted
+  capacity (``runs/route-4-east-channel.rst``).
+- Antenna protection at the pins: a diode beside the first gate of each
+  read input, and antenna values on every pin of the abstract.
+- A top-level run for a marker whose sample is dropped (``marker_drop``).
+- Hand-off views committed and compared by the sign-off, SPEF files at the
+  sign-off's RC corners, and a check of the timing models against the
+  block.
+- Current density of the power grid (``runs/grid-current.rst``) and the
+  worst paths of the final layout (``runs/worst-paths.rst``).
+
+Open
+----
+
+The open items of the README stand: the cell count above the estimate, the
+bounds that the timing models leave out, the parts of the equivalence that
+rest on simulation, the flow's own extraction and the grid current check's
+single activity. None of them is a miss of the sign-off, and
+``signoff/pending`` is empty.
+
+Views
+-----
+
+The views are described in :doc:`integration`. The abstract, the six timing
+models, the two SDC files and the scan chain list are committed in
+``views/``. The rest are rebuilt from the committed sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size (bytes)
+     - SHA-256
+   * - ``cwd_rx.gds``
+     - 48,128,974
+     - ``1fcc47d629e0bb3ac41be26f03d1cfb9c9f8aef61b609d1d0b0962cb8ca23aa3``
+   * - ``cwd_rx.v``
+     - 7,513,305
+     - ``9a177cbd600e02378af6c5590f4f7530cdd34b282baf1f09c24979637af8acaf``
+   * - ``cwd_rx_slow.spef``
+     - 42,120,176
+     - ``612a84530f0d523dedff090798962221fdf7d90963d3ddd7e1b99a9407ae4177``
+   * - ``cwd_rx_typ.spef``
+     - 42,120,173
+     - ``98cb3512842d3205a91da13bf1710bbcb723c623bddd0f6ee490a1216826c1e9``
+   * - ``cwd_rx_fast.spef``
+     - 42,120,176
+     - ``bea16880fd0028ba47883800ec4f7d7019efc0c6a8cb34c9af8823d47ce73682``
+
+The GDS carries the date on which it was written, so a rebuild gives a new
+SHA-256 for it with the same layout. The netlist and the SPEF files come out
+the same from every build.
+
+Rebuilding
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+     - Time on 8 cores
+   * - ``make signoff``
+     - every stage from a clean checkout to the GDS, the views, the
+       sign-off command and our own checks
+     - 40 minutes (run signoff-4), of which the sign-off's DRC takes 33
+   * - ``make handoff``
+     - the views in ``build/handoff/`` from the final layout
+     - 30 seconds once the layout exists
+   * - ``signoff run signoff/cwd_rx.toml --release``
+     - the release bars on a built layout
+     - 14 minutes (run release-1)
