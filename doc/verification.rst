@@ -180,9 +180,24 @@ was seen to fail on:
    * - skew, insertion delay, port spread, clock slew
      - ``make clock-report``
      - ``make clock-report-bad``
-   * - nothing on TopMetal2
+   * - nothing on TopMetal2 in the merged GDS
      - ``make check-topmetal2``
-     - ``make check-topmetal2-bad``
+     - ``make check-topmetal2-bad`` (a GDS with one TopMetal2 box, and the
+       final GDS cut short)
+   * - timing models against the block, SPEF corners
+     - ``make check-views``
+     - ``make views-checks-bad`` (a fast model written with the slow
+       Liberty, an unscaled slow SPEF)
+   * - antenna values and supply pins of the abstract
+     - ``make handoff``
+     - ``make lef-antenna-bad`` (a cell LEF without gate areas, an abstract
+       with VDD on Metal5)
+   * - current density of the power grid
+     - ``make grid-current``
+     - ``make grid-current-bad`` (the kit's limits divided by 20)
+   * - worst-path excerpt
+     - ``make worst-paths``
+     - ``make worst-paths-bad`` (constraints without clocks)
    * - scan shift through every chain
      - ``make scan-sim``
      - ``make scan-sim-broken`` (one scan input tied low)
