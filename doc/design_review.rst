@@ -175,3 +175,54 @@ Second review
      - ELEMENTS stays at 32, the probe's receive count. The measured count
        corrects the size estimate instead.
      - the first synthesis record in runs/
+
+Floorplan review
+----------------
+
+The move of the output buffer off the east edge above a 400 um band, and the
+diodes at the input ports (run route-5), were reviewed in the same way on
+the final layout. No high or medium fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R3-1
+     - low
+     - The band's derivation left out the 10 um halo under the buffer, so
+       390 um of the 400 um band hold cells, against the 397 um that the
+       derivation asks. 43 of the 48 flops of the held sample sit north of
+       the buffer and drive its write data through the east channel.
+     - The specification now counts the halo and says what the band holds.
+       No layout change: global routing has no edge over capacity, the band
+       is filled to 0.57, and the held sample's paths meet timing.
+     - run signoff-4; cell count by region in the final DEF
+   * - R3-2
+     - low
+     - The port diode script gave as its reason that the abstract carries no
+       antenna figures, but the abstract written from the layout carries
+       them.
+     - The comment now gives the real reason: the diode lets the top's wire
+       into the pin run long, and the abstract reports its area.
+     - ``views/cwd_rx.lef`` (ANTENNADIFFAREA on every read input)
+   * - R3-3
+     - low
+     - The specification put the SRAM clocks 0.4 to 0.6 ns ahead of the mean
+       register arrival; state bank Q is 0.67 ns ahead in the final layout.
+     - The specification gives the measured range, 0.52 to 0.67 ns.
+     - ``make clock-report`` (slow corner)
+
+The cases worked that did not fail: the output budget (``out_data[39]``
++2.54 ns at the slow corner, hold +0.23 ns at the fast one), ``out_ready``
+into the output stage (+0.98 ns), the buffer's read path into the queue
+(+1.40 ns with 5.56 ns of clock-to-output), hold at the buffer's write data
+(+0.071 ns at the fast corner), the clock to the moved macro (0.047 ns of
+slew), the power rails in the east channel (every one fed through full
+rails above and below it), the diodes (one on each of the 63 read inputs,
+1.1 fF each, no slew or load miss), congestion (no overflow, tightest gcell
+84%) and the die area (1,714,940 um2 against the goal of 1,725,000).

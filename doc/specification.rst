@@ -453,7 +453,13 @@ command logic fit in it at the placement density of 0.60:
    * - clock tree and repairs (15%)
      - 142,100 um2 in all
    * - at a density of 0.60, over the buffer's 596.5 um width
-     - 397 um, so the band is 400 um
+     - 397 um of cells, 407 um with the buffer's 10 um halo
+
+The band is 400 um, so 390 um of it hold cells, at 0.57 in the final
+layout. It holds all of the command logic and all of the output stage but
+43 of the 48 flops of the held sample, which sit north of the buffer beside
+the DC canceller that feeds them and reach the write data pins through the
+east channel.
 
 With the band at 200 um, about 350 output stage registers sat north of the
 buffer, and their nets to its pins ran down the die margin east of it, which
@@ -481,7 +487,7 @@ sits at the pin, and the tree is built with clusters of at most 8 sinks,
 the kit's fanout limit, which binds clock nets too. Each clock gate is
 placed among its registers before the tree is built. The SRAM clock pins
 are moved four buffer levels up the tree, behind a buffer of their own below
-each macro, so the macros are clocked 0.4 to 0.6 ns before the mean register
+each macro, so the macros are clocked 0.52 to 0.67 ns before the mean register
 arrival. That serves both the 5.3 ns read path and the SRAM input hold of
 about 1 ns at the slow corner.
 

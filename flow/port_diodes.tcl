@@ -1,8 +1,9 @@
 # Antenna diodes at the input ports
-# The block's abstract carries no antenna figures, so the top cannot see how
-# much gate a wire into one of our inputs charges. Each input therefore gets
-# a diode of its own beside the first gate on its net, the load nearest to the
-# pin, before the router's own antenna repair runs.
+# A top-level wire into one of our inputs charges the gate of its first cell.
+# A diode beside that gate lets the wire run long without breaking the kit's
+# antenna rule, and the abstract reports the diode's area to the top's
+# router. The diode goes beside the load nearest to the pin, before the
+# router's own antenna repair runs.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $::env(PORT_DIODE_CELL)]
 if {$diode_master eq "NULL"} {

@@ -20,7 +20,7 @@ route-3,global route,-2.71,-8.06,,6640,,,,inclusive region for the output stage 
 signoff-3,sign-off,0.830,0.0,0.116,,0,699867,56.9,make signoff from a clean checkout of 63fde1d; SIGNOFF PASS with record compared; own checks and scan simulation pass
 route-4,global route,0.91,0.0,0.10,1,,,,output buffer 40 um off the east edge with a soft blockage in the channel; band 200 um; 348 output stage cells still north of the buffer; port diodes; 4 threads in a separate checkout
 route-5,global route,0.90,0.0,0.10,0,,,,channel and a 400 um band sized for the output stage and command logic; 43 output stage cells north of the buffer; 4 threads in a separate checkout
-route-6,detailed route,,,,,0,938901,57,committed route-5 floorplan at 8 threads; global route identical to route-5; design area with macros
-route-6,eco,0.827,0.0,0.053,,0,938901,57,our extraction at slow and fast; shift setup 5.116 and hold 0.094; nothing to repair above the 0.05 ns guard
+route-6,detailed route,,,,,0,698224,57,committed route-5 floorplan at 8 threads; global route identical to route-5; 938901 um2 with the macros
+route-6,eco,0.827,0.0,0.053,,0,698224,57,our extraction at slow and fast; shift setup 5.116 and hold 0.094; nothing to repair above the 0.05 ns guard
 signoff-4,sign-off,0.761,0.0,0.066,0,0,698225,56.8,make signoff --record from a clean checkout of 764be1a; SIGNOFF PASS in both modes at slow typical and fast; DRC and LVS clean; views rebuilt equal; own checks and scan simulation pass
 release-1,release,0.761,0.0,0.066,0,0,698225,56.8,signoff --release on the build of signoff-4 (clean clone of 764be1a); SIGNOFF PASS with nothing open; record check passed
