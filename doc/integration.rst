@@ -164,38 +164,54 @@ Clocks
 
 ``core_clk`` must come from the AFE modulator clock and ``fabric_clk`` from
 the fabric. The two are asynchronous. The block's trees start at the clock
-pins, and the top balances its own tree to the insertion delays below
-(``make clock-report``, OpenROAD extraction at nominal RC). The trees are
-the same in both modes.
+pins, and the top balances its own tree to the insertion delays below. The
+trees are the same in both modes, and so are the figures. The mean arrival
+at the registers is the sign-off's, with its RC corners (run signoff-4). The
+range and the spread of the port registers around their mean come from our
+clock report (``make clock-report``), which reads OpenROAD's extraction at
+nominal RC and so puts the mean 40 ps lower at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Insertion delay to the registers
-     - Mean
+     - Mean arrival (sign-off)
+     - Range (clock report)
      - Port registers from the mean
    * - ``core_clk``
      - slow
+     - 1.391 ns
      - 1.241 to 1.496 ns
-     - 1.351 ns
      - 0.145 ns
    * - ``core_clk``
+     - typical
+     - 0.883 ns
+     -
+     -
+   * - ``core_clk``
      - fast
+     - 0.597 ns
      - 0.570 to 0.679 ns
-     - 0.616 ns
      - 0.062 ns
    * - ``fabric_clk``
      - slow
+     - 0.390 ns
      - 0.377 to 0.387 ns
-     - 0.383 ns
-     - 0.004 ns
+     - 0.005 ns
+   * - ``fabric_clk``
+     - typical
+     - 0.250 ns
+     -
+     -
    * - ``fabric_clk``
      - fast
+     - 0.167 ns
      - 0.165 to 0.173 ns
-     - 0.170 ns
      - 0.004 ns
+
+The sign-off reads 0.264 ns of skew on ``core_clk`` and 0.151 ns of port
+register spread at the slow corner.
 
 The SRAM clock pins are clocked 0.52 to 0.67 ns before the mean register
 arrival at the slow corner, and 0.20 to 0.28 ns at the fast one, on
