@@ -192,6 +192,24 @@ STATUS.OVERFLOW is set, even if a transfer completes in the same cycle. If the
 dropped sample carried a marker, the marker passes to the next sample that is
 stored.
 
+Dropped-sample count (release 1.1). DROPPED counts the samples dropped at a
+full buffer, so that the uplink can bridge a gap of known length. It adds one
+for each dropped sample and holds at 0xFFFF. A read of DROPPED returns the
+count and clears it. The read takes its value at the ``core_clk`` edge at
+which the decoder starts the read, which is the edge that loads the read
+response. The decoder starts a read when it decodes the read's header and no
+earlier response is still waiting for the output. A sample dropped at that same
+edge is not in the returned value. It counts toward the next read, so no drop
+is lost or counted twice between two reads. A write to 0x108 is ignored, like
+a write to any read-only register. STATUS.OVERFLOW, its clear and the marker
+rules are unchanged, so OVERFLOW still says that something was lost and
+DROPPED says how much.
+
+For example, with the buffer full and one sample dropped every 2,048 accepted
+bits, a read returns the drops since the previous read, and the sum of all
+values read over an acquisition, with a last read after the uplink has caught
+up, equals the number of samples missing from the stream.
+
 Command stream
 --------------
 
@@ -298,6 +316,13 @@ them are ignored, as are writes to read-only registers.
      - read
      - K_MIN
      - ``[4:0]`` the DC loop's present k
+   * - 0x108
+     - DROPPED
+     - read, cleared by its own read
+     - 0
+     - ``[15:0]`` samples dropped at a full output buffer since the last read
+       of DROPPED or the end of the core reset, holding at 0xFFFF (release
+       1.1)
    * - 0x200 to 0x21F
      - STEER
      - read/write
@@ -364,6 +389,13 @@ Collisions
      - the response goes first
    * - sample arrives at a full buffer while a transfer completes
      - the sample is dropped and OVERFLOW is set
+   * - sample dropped at the edge at which a read of DROPPED takes its value
+     - the read returns the count without that drop, and DROPPED is 1 after
+       the edge
+   * - sample dropped while DROPPED is 0xFFFF
+     - DROPPED stays 0xFFFF
+   * - write to DROPPED
+     - ignored, the count is kept
    * - engine and command access the coefficient bank in one cycle
      - the engine goes first; the command waits for a cycle without an engine
        access, frozen cycles included
@@ -384,7 +416,7 @@ given in the table. A shorter pulse may be missed.
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
      - data path, configuration registers, output buffer contents, overflow,
-       decoder state, command FIFO contents
+       dropped-sample count, decoder state, command FIFO contents
      - coefficient bank contents
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles

@@ -530,3 +530,128 @@ Full scan with 8 chains: 7 balanced chains on ``core_clk`` and chain 7 on
 40 ns, so its buffer tree is built and timed. Flops are swapped for scan flops
 after the floorplan and stitched by location after global placement. No chain
 ends on a synchronizer's first stage. The SRAMs are not tested by scan.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the dropped-sample count DROPPED (0x108) of the interface
+page. It is made as a functional ECO on the routed database of release 1.0,
+so the RTL, constraints and layout scripts of 1.0 stay as they are and still
+rebuild that database exactly. The RTL and testbench changes are patches in
+``eco/``, which make applies to a copy of the sources.
+
+Function
+~~~~~~~~
+
+The count is the 16-bit register ``dropped_count`` in the output stage,
+beside ``overflow``, and it is cleared by the core reset. In each cycle it
+takes one of three values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition at the edge
+     - Next count
+   * - ``dropped_read`` is 1
+     - ``drop`` (0 or 1)
+   * - otherwise, count below 0xFFFF
+     - count + ``drop``
+   * - otherwise
+     - 0xFFFF
+
+``drop`` is the output stage's existing signal for a sample that arrives at
+a full buffer. The command decoder raises ``dropped_read`` in the cycle in
+which it starts a read of 0x108, which is the cycle whose edge loads the read
+response with the old count. The response register ``resp_data`` therefore
+gets one more input in its read multiplexer, and ``dropped_count`` is new.
+No other register changes its next-state function, and the equivalence check
+of the routed netlist against the resynthesized one proves that.
+
+Cone extraction
+~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with the same script as 1.0. The ECO stage
+then works on 1.0's routed database:
+
+1. In the new netlist, the fan-in cone of each changed or new register is
+   traced back from its D pin through combinational cells. A cone ends at a
+   register output, an input port, a macro output or a tie cell. Registers
+   keep their names across synthesis runs, so each end is found in the
+   database by name. An input port is joined after its port buffer.
+2. The cone's cells are created in the database with names of the form
+   ``eco1_*``, and the changed registers' D pins are moved to the new cones.
+   The new registers are created as scan flops (sg13g2_sdfrbpq_1) with the
+   names that synthesis gave them.
+3. Cells of 1.0 whose outputs are left without a load are removed, and the
+   sweep repeats until no such cell is left. Clock-tree cells, port diodes,
+   tie cells with loads, fill and tap cells are never removed.
+4. Each new cell is put at the mean position of the pins that it connects to,
+   and then legalized with every start cell locked, so only new cells take
+   sites. Fill cells are removed first and put back after routing.
+5. Each new flop is clocked from the leaf net of the nearest register that has
+   the same clock root in the new netlist (the core clock, or the same clock
+   gate), on a leaf with fewer than 8 sinks, the kit's fanout limit.
+6. The nets whose pins changed are unrouted and routed again incrementally,
+   then antennas are checked and repaired, fill goes back, and the GDS is
+   written without a timestamp. Timing is repaired on the routed database only
+   where a path misses.
+
+Every ECO stage reads the mode constraints itself. The floorplan stage of 1.0
+lost the two ``set_false_path -hold`` crossing exceptions when it wrote its
+constraints after scan replacement, so 1.0's placement ran without them. The
+clock-tree stage reread the mode constraints, so 1.0's later stages were
+complete. 1.0's flow keeps that behaviour.
+
+Scan
+~~~~
+
+Full scan is kept. The 16 new flops join the ``core_clk`` chain of the
+nearest existing flop, inserted after that flop in order of position, so
+that chain grows by 16 and the others keep their length. Their scan enable
+comes from the scan-enable net of a nearby flop, with the same fanout limit.
+The scan description and the scan shift simulation trace the chains from the
+routed netlist, so they follow the new lengths.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers are open in this change, so it also seeds spare cells for a
+later metal-only change. 60 clusters, about 1% of the cells, are spread on a
+grid over the logic area of the core, away from the SRAMs. Each cluster
+holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - sg13g2_nand2_1
+     - 1
+   * - sg13g2_nor2_1
+     - 1
+   * - sg13g2_inv_1
+     - 1
+   * - sg13g2_mux2_1
+     - 1
+   * - sg13g2_buf_1
+     - 1
+   * - sg13g2_sdfrbpq_1
+     - 1
+   * - sg13g2_tielo
+     - 2
+
+Every spare input is tied low, the gates on one tie cell and the flop on the
+other, so no tie net has more than 8 loads. Outputs are left open, and every
+spare cell is set dont_touch. The spares take only free sites, with every
+other cell locked. The flop's clock is tied too, so it adds no load to the
+clock tree.
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own sign-off configuration, a variant of cwd_rx with the
+same locked limits. Its ``[frozen]`` table starts from 1.0's routed layout
+and keeps ports, pins, pin order, outline and placement, except for the
+cells that the ECO removes. Its goals bound the cells added, removed and
+moved and the nets rerouted, derived from the cones and the spare count
+before the run.
