@@ -108,7 +108,7 @@ doc/images/routed.png: $(ROUTE_DIR)/final.def scripts/placed_image.tcl
 # Sign-off
 # The sign-off command runs alone. It takes about 35 minutes on 8 cores at
 # this size, most of it in the kit's extra DRC rules.
-.PHONY: signoff-run signoff
+.PHONY: signoff-run
 signoff-run: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/final.def build/flow/synth/cwd_rx.v
 	signoff run signoff/cwd_rx.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(ROUTE_DIR)/signoff.log 2>&1; \
 		status=$$?; tail -40 $(ROUTE_DIR)/signoff.log; exit $$status
@@ -119,11 +119,16 @@ signoff-run: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/final.def build/flow/synth/cwd_
 signoff-record:
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record
 
-# From a clean checkout: every stage to the GDS, the hand-off views that the
-# sign-off compares with the committed ones, the sign-off command, then our
-# own checks, the grid and path reports and the scan shift simulation. A
-# failing sign-off does not stop the own checks.
-signoff: final-timing
+# Release 1.0 from a clean checkout: every stage to the GDS, a check that
+# the final DEF is the released one, the hand-off views that the sign-off
+# compares with the committed ones, the sign-off command, then our own
+# checks, the grid and path reports and the scan shift simulation. A failing
+# sign-off does not stop the own checks.
+.PHONY: signoff-1.0 base-check
+base-check: $(ROUTE_DIR)/final.def
+	sha256sum -c eco/base_layout.sha256
+
+signoff-1.0: final-timing base-check
 	$(MAKE) --no-print-directory handoff
 	-$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory backend-checks
