@@ -99,10 +99,33 @@ proc shift_loads {net polarity} {
     return $loads
 }
 
+# Spare flops have every input on a tie cell and an open output. They wait
+# for a later change and belong to no chain.
+proc is_spare {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} { return 0 }
+            continue
+        }
+        set driver [driver_of $net]
+        if {[lindex $driver 0] ne "pin" || ![string match sg13g2_tie* [[[[lindex $driver 1] getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Scan flops, their clocks and enables
 set scan_flops {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
+    if {[is_spare $inst]} {
+        incr spares
+        continue
+    }
     set clock [port_behind [$inst findITerm CLK]]
     dict set scan_flops $inst $clock
     if {$clock ni $clock_ports} {
@@ -184,6 +207,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set chains $chain [list $clock [llength $order] $polarity $order]
 }
 
+if {$spares} {
+    puts "info $spares spare flops with every input tied and the output open, in no chain"
+}
 set loose [expr {[dict size $scan_flops] - [dict size $placed]}]
 if {$loose} {
     fail "$loose scan flops are in no chain"
