@@ -124,7 +124,9 @@ all ones), and uses them for coverage and mutants.
    * - ``config``
      - reset values, unmapped and read-only addresses, coefficient read-back,
        the collision cases with their markers (DR-4, DR-7), DC_K with odd
-       bounds
+       bounds, and a CTRL write decoded while the enable pauses after the
+       decision bit, swept over 7 cycles of the pause, where no sample
+       before the new set's marker may show the new set
    * - ``kbounds``
      - DC_K at both bounds (DR-10), a DC clear during 5,000 enable-low
        cycles (DR-6)
@@ -205,3 +207,70 @@ was seen to fail on:
      - ``make equivalence``
      - one gate changed in a scratch copy of the placed netlist
        (``runs/equivalence.rst``)
+
+Mutant survivors of release 1.0
+-------------------------------
+
+The sign-off's mutant check on release 1.0 left five survivors. One now has
+a test, and four change nothing at the ports that the interface defines.
+Each of the four was built by hand in a scratch copy of the RTL, and all nine
+runs passed on it with a hash of every output port (``out_valid``,
+``out_tag`` and ``out_data`` at every core edge, ``cmd_ready`` at every
+fabric edge) equal to that of the unchanged RTL. They stay listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - ``u_nco.write_delayed`` inverted as the condition that loads
+       ``staged_set`` (cwd_nco.sv:101)
+     - killed by ``config``. The mutant stages a CTRL value one edge early,
+       which shows only when the staging edge is a boundary's apply edge: the
+       new set then applies one boundary before its marker. The paused
+       boundary sweep reaches that edge, and the run fails on the mutant with
+       sample 1 changed before the marker of the new set.
+   * - ``u_nco.group_apply`` never reset (cwd_nco.sv:211) and
+       ``u_output.fetch_valid`` never reset (cwd_output.sv:177)
+     - equivalent for every reset that the interface allows. A core reset of
+       the minimum length spans a ``core_clk`` edge, and at that edge both
+       registers load 0, because their inputs come from registers held in
+       reset (``pending`` and ``count``, ``issued_count`` and
+       ``stored_count``). Until then ``group_apply`` is seen only through
+       ``group_steer_load``, which is 0 while the enable is in reset, and
+       ``fetch_valid`` only through ``read_valid``, itself in reset. Only a
+       reset pulse shorter than the minimum in scan mode could tell them
+       apart.
+   * - ``u_halfband.preadd_valid`` stuck at 1 (cwd_halfband.sv:401)
+     - equivalent. The signal reaches the outputs only as an enable of the
+       MAC pipeline's clock gates and through ``product_valid`` and
+       ``sum_valid``, which are read only together with the job's own
+       valid bits. With the mutant the MAC registers also load between jobs,
+       but every term takes its operands from its own state word and the
+       accumulator restarts on the first term, so nothing loaded between
+       jobs reaches ``result``.
+   * - ``u_halfband.seq_term[3]`` stuck at 0 (cwd_halfband.sv:322)
+     - equivalent. The bit is cleared only in the hold value of an idle
+       sequencer, and a job start sets ``seq_term`` to 0 first, so every term
+       of every job sees the same count. The idle value reaches only the
+       state banks' address pins with their enable low, and operand selects
+       of MAC stages whose values are dropped.
+
+Weaknesses found by probes
+--------------------------
+
+These were found while the tests above were written, and are open:
+
+- The interface says that writes decoded after bit 2048m - 2 wait for the
+  following boundary even when the enable pauses at the boundary. In the
+  RTL, a write decoded during such a pause, a few core cycles or more
+  before the enable returns, is applied at the paused boundary, with its
+  single marker. Markers and data still agree, so the ``config`` run
+  accepts either boundary. The text or the RTL has to change in a later
+  release.
+- Run from a random start state in Verilator, the ``resets`` run fails on
+  the unchanged RTL at 19 ns with ``cmd_ready`` at 1 while ``fabric_rst_n``
+  is low, so RTL runs from a random start cannot tell a mutant from the
+  design there. The sign-off's gate-level runs from random start states
+  pass. The cause has not been traced.
+

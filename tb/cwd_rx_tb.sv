@@ -197,6 +197,8 @@ module cwd_rx_tb;
   int          drop_first = -1;
   int          drop_count = 0;
   bit          marker_pending = 1'b0;
+  bit          markers_recorded = 1'b0;
+  bit          marker_seen [0:MAX_SAMPLES-1];
   bit          marker_expected [0:MAX_SAMPLES-1];
   longint      sample_i [0:MAX_SAMPLES-1];
   longint      sample_q [0:MAX_SAMPLES-1];
@@ -243,7 +245,8 @@ module cwd_rx_tb;
       fail($sformatf("%s sample %0d: expected I %0d Q %0d, seen I %0d Q %0d", case_name, index,
                      signed24(expected_samples[index][47:24]), signed24(expected_samples[index][23:0]),
                      signed24(data[47:24]), signed24(data[23:0])));
-    if (marker_pending != marker_expected[index])
+    marker_seen[index] = marker_pending;
+    if (!markers_recorded && marker_pending != marker_expected[index])
       fail($sformatf("%s sample %0d: marker %s expected", case_name, index,
                      marker_expected[index] ? "before it" : "not"));
     sample_i[index] = signed24(data[47:24]);
@@ -968,6 +971,88 @@ module cwd_rx_tb;
       fail($sformatf("tone_stop level %.0f is less than 35 dB below %.0f", stop_level, pass_level));
   endtask
 
+  // One boundary with the enable low after bit 2046 of frame 0. An INC_HI
+  // write of frame 0 gives sample 1 its marker, and a CTRL write is sent in the
+  // pause, which ends delay core cycles after its last word is taken. The input
+  // is all ones from a core reset, so whichever boundary takes the new set, the
+  // samples before its marker must equal those of a run that keeps set 0.
+  longint reference_i [3];
+  longint reference_q [3];
+
+  task automatic paused_boundary(int delay, logic [2:0] set, output bit split);
+    int last;
+    pulse_core_reset(4);
+    check_command_path_back();
+    case_name = $sformatf("paused boundary, delay %0d, set %0d", delay, set);
+    clear_expectations();
+    sample_total = 0;
+    next_index = 0;
+    drop_first = -1;
+    drop_count = 0;
+    all_ones = 1'b1;
+    low_share = 0;
+    bits_offered = 0;
+    markers_recorded = 1'b1;
+    acquisition_started = 1'b1;
+    stimulus_running = 1'b1;
+
+    wait_bits(1024);
+    write_register(ADDR_INC_HI, 16'h0000);
+    wait_bits(2047);
+    hold_enable_low = 1'b1;
+
+    // At 7 and 20 ns the two clocks repeat their phases every 20 core cycles,
+    // so each delay moves the end of the pause by exactly one cycle against
+    // the decoding of the write.
+    while (core_cycles % 20 != 0)
+      @(posedge core_clk);
+    write_register(ADDR_CTRL, 16'(set));
+    wait_commands_taken();
+    wait_core(delay);
+    hold_enable_low = 1'b0;
+    wait_samples(3);
+    stop_case();
+    markers_recorded = 1'b0;
+
+    if (set == 3'd0)
+      for (int m = 0; m < 3; m++) begin
+        reference_i[m] = sample_i[m];
+        reference_q[m] = sample_q[m];
+      end
+    if (marker_seen[0])
+      fail($sformatf("%s: marker before sample 0 with no write before the first bit", case_name));
+    if (!marker_seen[1])
+      fail($sformatf("%s: no marker before sample 1 for the INC_HI write of frame 0", case_name));
+    split = marker_seen[2];
+    last = split ? 2 : 1;
+    for (int m = 0; m < 3; m++)
+      if (sample_q[m] != 0)
+        fail($sformatf("%s: sample %0d has Q %0d at increment 0 and steering 0", case_name, m, sample_q[m]));
+    for (int m = 0; m < last; m++)
+      if (sample_i[m] != reference_i[m])
+        fail($sformatf("%s: sample %0d has I %0d before the marker of the new set, %0d with set 0", case_name,
+                       m, sample_i[m], reference_i[m]));
+    if (set != 3'd0 && sample_i[2] == reference_i[2])
+      fail($sformatf("%s: sample 2 has I %0d with set 0 and with set %0d", case_name, sample_i[2], set));
+    $display("%s: marker before sample %0d, I %0d %0d %0d", case_name, last, sample_i[0], sample_i[1],
+             sample_i[2]);
+  endtask
+
+  // The delays take the end of the pause across the cycles in which the
+  // write is decoded, so one of them ends it on the edge that stages the write.
+  task automatic paused_boundaries();
+    bit split;
+    int splits;
+    splits = 0;
+    paused_boundary(0, 3'd0, split);
+    for (int delay = 0; delay < 7; delay++) begin
+      paused_boundary(delay, 3'd7, split);
+      splits += split;
+    end
+    if (splits == 0)
+      fail("paused boundary: the CTRL write never waited for the next boundary");
+  endtask
+
   task automatic test_config();
     start_run();
     out_ready_mode = READY_RANDOM;
@@ -1052,6 +1137,9 @@ module cwd_rx_tb;
     write_register(ADDR_DC_CLEAR, 16'hFFFF);
     read_register(ADDR_DC_CLEAR, 16'h0000);
     wait_responses();
+
+    // a write decoded while the enable pauses at a boundary
+    paused_boundaries();
   endtask
 
   task automatic test_kbounds();
