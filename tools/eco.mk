@@ -132,3 +132,11 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-1.0
 	@tail -1 $(ECO_DIR)/signoff.log | grep -q "SIGNOFF PASS"
 	@tail -1 $(ROUTE_DIR)/signoff.log | grep -q "SIGNOFF PASS"
+
+# Spare-cell table of the integration notes, from the final database of 1.1
+eco-handoff: doc/spare_table.rst
+doc/spare_table.rst: $(ECO_DIR)/final.def scripts/spare_table.tcl
+	FINAL_ODB=$(ECO_RESULTS)/6_final.odb SPARE_TABLE=$@ \
+		$(LAYPNR) -exit scripts/spare_table.tcl > $(ECO_DIR)/spare_table.log 2>&1 \
+		|| (grep FAIL $(ECO_DIR)/spare_table.log; exit 1)
+	@grep "^spare table" $(ECO_DIR)/spare_table.log
