@@ -17,4 +17,9 @@ export SPARE_MACRO_KEEPOUT := 20
 
 # Routing and repair
 export ECO_ANTENNA_ROUNDS := 4
-export ECO_SETUP_GUARD := 0.15
+export ECO_SETUP_GUARD := 0.5
+
+# Cone ends whose new loads lie farther than this from the driver get a
+# buffer beside the driver
+export ECO_ISOLATE_DISTANCE := 100
+export ECO_ISOLATE_BUFFER := sg13g2_buf_2

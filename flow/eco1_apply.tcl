@@ -293,6 +293,46 @@ foreach spare $spares {
     [lindex $spare 0] setLocation $x $y
     [lindex $spare 0] setPlacementStatus PLACED
 }
+
+# Load isolation
+# A cone end is a register output that also drives paths of 1.0. Where the
+# new loads lie far from the driver, a buffer beside the driver takes them,
+# so that the old paths see one short branch instead of a long new wire.
+set new_cells {}
+foreach inst $movable { dict set new_cells [$inst getName] 1 }
+set isolated 0
+foreach name [lsort -unique [concat [dict keys $leaves] [dict keys $ports]]] {
+    set net [dict get $net_of $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[$iterm isInputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    lassign [center $driver] driver_x driver_y
+    set far [expr {abs($sum_x / [llength $loads] - $driver_x) + abs($sum_y / [llength $loads] - $driver_y)}]
+    if {$far <= $::env(ECO_ISOLATE_DISTANCE) * $dbu} continue
+    set buffer [new_inst $::env(ECO_ISOLATE_BUFFER) "eco1_isolate_$isolated"]
+    set branch [new_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    connect $buffer A $net
+    connect $buffer X $branch
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    incr isolated
+}
+puts "eco: $isolated cone ends isolated by a buffer"
 legalize_new
 check_placement
 
