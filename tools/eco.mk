@@ -140,3 +140,9 @@ doc/spare_table.rst: $(ECO_DIR)/final.def scripts/spare_table.tcl
 		$(LAYPNR) -exit scripts/spare_table.tcl > $(ECO_DIR)/spare_table.log 2>&1 \
 		|| (grep FAIL $(ECO_DIR)/spare_table.log; exit 1)
 	@grep "^spare table" $(ECO_DIR)/spare_table.log
+
+# Testbench runs of 1.1 on the patched copy, in Poppy and in Verilator
+ECO_BENCH := BENCH_DIR=$(ECO_DIR)/bench BENCH_TB=$(ECO_SRC)/tb/cwd_rx_tb.sv BENCH_DESIGN=$(ECO_DIR)/design.json
+.PHONY: eco-bench eco-bench-verilator eco-bench-run
+eco-bench eco-bench-verilator eco-bench-run: $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory $(subst eco-,,$@) $(ECO_BENCH) BENCH_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"

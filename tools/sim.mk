@@ -8,6 +8,8 @@ BENCH_THREADS := 3
 BENCH_TIMEOUT := 300
 BENCH_PERIOD := 7
 BENCH_RTL := $(sort $(wildcard rtl/*.sv))
+BENCH_TB := tb/cwd_rx_tb.sv
+BENCH_DESIGN := design.json
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -16,7 +18,7 @@ KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
 POPPY_BENCH := poppy sim +define+FUNCTIONAL --timescale 1ns/1ps -nospecify \
-	$(KIT_MODELS) $(BENCH_RTL) tb/cwd_rx_tb.sv --top cwd_rx_tb \
+	$(KIT_MODELS) $(BENCH_RTL) $(BENCH_TB) --top cwd_rx_tb \
 	--threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --seed 1
 
 VERILATOR_FLAGS := --binary --timing -j $(BENCH_THREADS) --top-module cwd_rx_tb \
@@ -24,9 +26,9 @@ VERILATOR_FLAGS := --binary --timing -j $(BENCH_THREADS) --top-module cwd_rx_tb 
 	-Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN
 
 # Run list
-$(BENCH_DIR)/runs.txt: design.json scripts/bench_runs.tcl
+$(BENCH_DIR)/runs.txt: $(BENCH_DESIGN) scripts/bench_runs.tcl
 	@mkdir -p $(BENCH_DIR)
-	@tclsh scripts/bench_runs.tcl design.json > $@.new && mv $@.new $@ || { rm -f $@.new; exit 1; }
+	@tclsh scripts/bench_runs.tcl $(BENCH_DESIGN) > $@.new && mv $@.new $@ || { rm -f $@.new; exit 1; }
 
 # The reader has to fail on a design file without the bench's plusargs.
 .PHONY: bench-runs-bad
@@ -62,9 +64,9 @@ endef
 bench: $(BENCH_DIR)/runs.txt
 	$(call run_bench,$(POPPY_BENCH))
 
-$(BENCH_DIR)/obj/Vcwd_rx_tb: $(BENCH_RTL) tb/cwd_rx_tb.sv
+$(BENCH_DIR)/obj/Vcwd_rx_tb: $(BENCH_RTL) $(BENCH_TB)
 	@mkdir -p $(BENCH_DIR)
-	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/obj $(KIT_MODELS) $(BENCH_RTL) tb/cwd_rx_tb.sv \
+	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/obj $(KIT_MODELS) $(BENCH_RTL) $(BENCH_TB) \
 		> $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 .PHONY: bench-verilator
