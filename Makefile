@@ -35,7 +35,14 @@ help:
 	@echo "make grid-current-bad the grid current check with limits it must fail"
 	@echo "make worst-paths      worst setup and hold paths of the final layout, runs/worst-paths.txt"
 	@echo "make worst-paths-bad  the worst-path report on constraints without clocks"
-	@echo "make signoff          every stage from a clean checkout, the sign-off and our own checks"
+	@echo "make signoff-1.0      release 1.0: every stage, its sign-off and our own checks"
+	@echo "make eco-src          release 1.1 sources: the patches of eco/ applied to a copy"
+	@echo "make eco-synth | eco-apply | eco-repair | eco   the 1.1 change on 1.0's routed database"
+	@echo "make eco-bench        every testbench run of 1.1 in the simulator"
+	@echo "make eco-proof        proof of the dropped-sample count (eco-proof-bad: its bad input)"
+	@echo "make eco-handoff      hand-off views of 1.1 in build/eco/handoff (eco-views: views/1.1)"
+	@echo "make eco-frozen       the frozen table of the 1.1 sign-off from the removed cells"
+	@echo "make signoff          1.0, then 1.1 with its sign-off and our own checks, then 1.0's sign-off"
 	@echo "make ci               the continuous-integration checks"
 
 # Early sign-off of the constraints on the placed design
@@ -80,3 +87,27 @@ ci:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: 6 passed, 0 failed"
+
+# Proof of the dropped-sample count of release 1.1 on the patched output
+# stage: it saturates at 0xFFFF, adds exactly one for each drop, and a read
+# or a reset sets it as the specification says. The bad input is a copy
+# whose count wraps to 0, which must fail on the saturation assertion.
+ECO_PROOF_DIR := build/eco/proof
+.PHONY: eco-proof-sources eco-proof eco-proof-bad
+eco-proof-sources:
+	rm -rf $(ECO_PROOF_DIR)
+	mkdir -p $(ECO_PROOF_DIR)/src/good
+	cp -r rtl $(ECO_PROOF_DIR)/src/good/
+	patch -s -p1 -d $(ECO_PROOF_DIR)/src/good < eco/rtl.patch
+	cp -r $(ECO_PROOF_DIR)/src/good $(ECO_PROOF_DIR)/src/wrap
+	patch -s -p1 -d $(ECO_PROOF_DIR)/src/wrap < eco/proof/wrap.patch
+
+eco-proof: eco-proof-sources
+	sby -f -d $(ECO_PROOF_DIR)/prove eco/proof/dropped_saturation.sby prove > $(ECO_PROOF_DIR)/prove.log 2>&1 \
+		|| (tail -20 $(ECO_PROOF_DIR)/prove.log; exit 1)
+	@grep -E "DONE \(PASS" $(ECO_PROOF_DIR)/prove.log
+
+eco-proof-bad: eco-proof-sources
+	@sby -f -d $(ECO_PROOF_DIR)/wrap eco/proof/dropped_saturation.sby wrap > $(ECO_PROOF_DIR)/wrap.log 2>&1; \
+		status=$$?; if [ $$status -ne 2 ]; then echo "the proof of a wrapping count ended with $$status, not 2"; exit 1; fi
+	@grep "failed assertion dropped_props.saturation" $(ECO_PROOF_DIR)/wrap.log | head -1
