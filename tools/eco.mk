@@ -146,3 +146,11 @@ ECO_BENCH := BENCH_DIR=$(ECO_DIR)/bench BENCH_TB=$(ECO_SRC)/tb/cwd_rx_tb.sv BENC
 .PHONY: eco-bench eco-bench-verilator eco-bench-run
 eco-bench eco-bench-verilator eco-bench-run: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory $(subst eco-,,$@) $(ECO_BENCH) BENCH_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+
+# The spare table has to fail on a layout without spares (1.0's).
+.PHONY: spare-table-bad
+spare-table-bad: $(ROUTE_DIR)/final.def
+	@if FINAL_ODB=$(ECO_START) SPARE_TABLE=$(ECO_DIR)/spare_table_bad.rst \
+		$(LAYPNR) -exit scripts/spare_table.tcl > $(ECO_DIR)/spare_table_bad.log 2>&1; then \
+		echo "spare_table.tcl passed a layout without spares"; exit 1; fi
+	@grep "^FAIL" $(ECO_DIR)/spare_table_bad.log
