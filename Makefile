@@ -111,3 +111,11 @@ eco-proof-bad: eco-proof-sources
 	@sby -f -d $(ECO_PROOF_DIR)/wrap eco/proof/dropped_saturation.sby wrap > $(ECO_PROOF_DIR)/wrap.log 2>&1; \
 		status=$$?; if [ $$status -ne 2 ]; then echo "the proof of a wrapping count ended with $$status, not 2"; exit 1; fi
 	@grep "failed assertion dropped_props.saturation" $(ECO_PROOF_DIR)/wrap.log | head -1
+
+# The release check has to fail on another layout's final DEF.
+.PHONY: base-check-bad
+base-check-bad: build/eco/final.def
+	@sed 's|build/route/final.def|build/eco/final.def|' eco/base_layout.sha256 > build/eco/base_bad.sha256
+	@if sha256sum --quiet -c build/eco/base_bad.sha256 2>/dev/null; then \
+		echo "base-check passed a layout that is not release 1.0"; exit 1; fi
+	@echo "base-check fails on build/eco/final.def, as it must"
