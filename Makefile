@@ -70,23 +70,33 @@ model:
 model-check:
 	python3 model/test_model.py
 
-# Function checks of the sign-off: lock, design, bench, coverage, mutants
-.PHONY: ci-function
+# Function checks of the sign-off: lock, design, bench, coverage, mutants,
+# for release 1.0 and for the patched sources of 1.1
+.PHONY: ci-function ci-function-eco ci-proof
 ci-function:
 	signoff run signoff/cwd_rx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 
+ci-function-eco: eco-src
+	signoff run signoff/cwd_rx_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_eco
+
+ci-proof:
+	$(MAKE) --no-print-directory eco-proof
+	$(MAKE) --no-print-directory eco-proof-bad
+
 # Continuous integration
 # Each step stops make when it fails, so the last line is reached only when
-# all six have passed.
+# all eight have passed.
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-function-eco
+	$(MAKE) --no-print-directory ci-proof
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-runs-bad
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # Proof of the dropped-sample count of release 1.1 on the patched output
 # stage: it saturates at 0xFFFF, adds exactly one for each drop, and a read
