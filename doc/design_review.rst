@@ -226,3 +226,200 @@ slew), the power rails in the east channel (every one fed through full
 rails above and below it), the diodes (one on each of the 63 read inputs,
 1.1 fF each, no slew or load miss), congestion (no overflow, tightest gcell
 84%) and the die area (1,714,940 um2 against the goal of 1,725,000).
+
+Review of the release 1.1 ECO plan
+----------------------------------
+
+The plan for release 1.1 (the DROPPED register as an ECO on the routed
+layout of 1.0) was reviewed in the same way, against the requirements, the
+specification with its Release 1.1 section and the interface. The review
+found 23 faults: 9 high, 13 medium and 1 low. Every one was settled in the
+specification, the interface or the ECO scripts before the sign-off run of
+1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R4-1
+     - medium
+     - The buffer is full and a DROPPED read header arrives within a cycle or
+       two of a drop. Whether the read returns n or n + 1 depends on the
+       command FIFO's synchronizer and the buffer's write latency, neither of
+       which the interface gives, so a testbench cannot check one read.
+     - The interface gives what is seen at the ports: every drop due before
+       the header's transfer, possibly more up to the response, and an exact
+       sum over all reads.
+     - run ``dropped`` (bound per read, exact sum)
+   * - R4-2
+     - medium
+     - A DROPPED response waits for the output when ``fabric_rst_n`` pulses.
+       If the clear discarded it, its drops would be lost, since the read
+       already cleared the count.
+     - The response register is in the core domain and only the core reset
+       clears it. The interface now says so.
+     - run ``dropped`` (the last read's response waits through a fabric
+       reset and leaves with its count)
+   * - R4-3
+     - medium
+     - A ``drop`` held over frozen cycles would count a sample twice, and a
+       count on the frozen clock would lose a clear read while the enable is
+       low.
+     - ``drop`` is ``dc_valid`` and the enable, one cycle per sample, and the
+       count runs on the free-running core clock. The specification says so.
+     - proof ``make eco-proof`` (the count adds exactly ``drop`` in every
+       cycle). No run reads DROPPED with the enable low.
+   * - R4-4
+     - medium
+     - A coefficient read in flight when a DROPPED header is decoded: the
+       start edge was undefined.
+     - A read starts only with no response waiting and no coefficient access
+       in flight (the decoder's busy term), so the clear and the response
+       load are always the same edge. The interface says so.
+     - run ``dropped`` (a DROPPED read right behind a coefficient read,
+       with the engine running)
+   * - R4-5
+     - medium
+     - Saturation needs 65,535 drops, about 1.3e8 core cycles, beyond any run
+       on the netlists. The interface's sum example was false after a read
+       of 0xFFFF.
+     - Saturation and the read clear are proved on the output stage. The
+       example is limited to reads below 0xFFFF.
+     - ``make eco-proof``, and its bad input ``make eco-proof-bad``
+   * - R4-6
+     - high
+     - No step connected the new flops' reset pins, so a core reset in
+       mid-count would not clear DROPPED.
+     - Clock, reset and scan enable of each new flop join the net of the
+       nearest register whose pin has the same root in the new netlist.
+     - run ``dropped`` (core reset in mid-count) on the routed netlist;
+       sign-off ``equiv`` (resets)
+   * - R4-7
+     - high
+     - "The mean position of the pins it connects to" had no answer for new
+       cells that connect only to other new cells, and an unplaced cell sits
+       at (0, 0), far from the output stage.
+     - 40 rounds of averaging from the fixed cells, then legalization with
+       every start cell locked.
+     - run eco-1 (placement, setup slack)
+   * - R4-8
+     - high
+     - The cone of ``resp_data`` is its whole read multiplexer, about 330
+       source bits. Hung directly on register outputs, the copies break the
+       fanout limit and load paths of 1.0.
+     - A buffer beside the driver takes the new loads of far cone ends (42
+       of them), and a design repair on the change's nets with every start
+       cell held mends the fanout (21 buffers). The cone copy itself is kept,
+       as the change request asks.
+     - sign-off ``electrical`` and ``slack``
+   * - R4-9
+     - medium
+     - Tie cells of the new netlist have no counterpart by name in the
+       layout, and a missing cone end was not an error.
+     - Tie cells are copied with the cone. A cone end missing in the layout
+       stops the stage.
+     - ``flow/eco1_apply.tcl`` (errors FLW-63 and FLW-64)
+   * - R4-10
+     - medium
+     - The changed registers were not derived, a clock gate on the new flops
+       would leave its enable cone out, and equivalence against the new
+       synthesis says nothing about 1.0 against 1.1.
+     - Gate comparison cannot find them, because synthesis restructures the
+       whole netlist, so they are named from the RTL change. The sign-off's
+       equivalence check of the routed netlist against the new synthesis
+       fails if any other register needed a change. Synthesis infers no
+       clock gates, and the new flops' clock root is the ``core_clk`` port.
+       The specification's wording is corrected.
+     - sign-off ``equiv``
+   * - R4-11
+     - high
+     - A global dead-gate sweep removes port buffers, diodes, decaps and
+       spares.
+     - The sweep starts only from the nets that lost a D pin and follows
+       fan-in from there. It stops at registers, macros, ports and dont_touch
+       cells, and runs before the spares exist.
+     - sign-off ``frozen`` (414 removed cells, all named)
+   * - R4-12
+     - medium
+     - Start cells were locked only at the first legalization, and new cells
+       had no supply connection.
+     - Every legalization of the change locks the start cells, and the
+       supplies are connected after fill.
+     - sign-off ``frozen`` (placement), ``lvs``
+   * - R4-13
+     - medium
+     - ``dropped_read`` may reach the command FIFO's storage, which makes
+       the count a new endpoint of that crossing.
+     - The storage crossing is qualified by the synchronized pointer, as for
+       ``resp_data`` in 1.0.
+     - sign-off ``crossings``
+   * - R4-14
+     - high
+     - Repairing only where a path misses drops 1.0's rule of repairing hold
+       under 50 ps, and a new scan link could fail hold at the sign-off.
+     - The repair stage keeps the 50 ps hold guard in both modes. The new
+       flops go into the chain behind any hold buffers of the old link.
+     - sign-off ``slack`` at the fast corner
+   * - R4-15
+     - medium
+     - Sinks were not counted again after each of the 16 clock connections.
+     - Each connection counts the net's loads at the time it is made.
+     - sign-off ``electrical``; ``make eco-backend-checks`` (clock report)
+   * - R4-16
+     - medium
+     - The nearest flop can be on ``fabric_clk`` or a synchronizer's first
+       stage.
+     - The chain flop must have the same clock root as the new flops and
+       must not feed its follower's D pin.
+     - ``make eco-scan-sim``; scan description
+   * - R4-17
+     - high
+     - One tie cell for the five spare gates drives 9 inputs, over the
+       fanout limit of 8.
+     - The gates share one tie cell (6 pins), the multiplexer and the flop
+       another (8 pins).
+     - sign-off ``electrical``
+   * - R4-18
+     - high
+     - The spare flop's tied clock makes an unclocked register, and it is in
+       no chain.
+     - The change request asks for every spare input tied. The sign-off's
+       timing checks pass with the spare flops unclocked. The scan chain
+       tracer reports them apart as spares, and the specification and the
+       scan description say they are in no chain.
+     - sign-off ``constrained`` and ``clocks``; ``make eco-scan-sim``
+   * - R4-19
+     - medium
+     - The requirements ask that every cell serve the function, and spare
+       cells do not.
+     - No change. The spares are asked for by the change request, for the
+       next change made in metal alone, and are 0.9% of the cells.
+     - none
+   * - R4-20
+     - high
+     - The router also reroutes neighbours, so a bound of exactly the nets
+       whose pins change would fail.
+     - The goal allows twice those nets.
+     - sign-off ``goals``
+   * - R4-21
+     - medium
+     - ``[frozen]`` did not keep the clock tree.
+     - It does now, with the 16 new flops and the spare flops excepted.
+     - sign-off ``frozen``
+   * - R4-22
+     - medium
+     - The variant's RTL and synthesis files were unnamed.
+     - ``signoff/cwd_rx_eco1.toml`` names the patched design file and the new
+       synthesis, and includes the locked limits.
+     - sign-off ``lock``, ``rtl``, ``equiv``
+   * - R4-23
+     - low
+     - The reference model was not updated, and the new collision rows had
+       no test.
+     - The model computes the sample stream, which DROPPED does not change.
+       Each new collision row has a case in the ``dropped`` run.
+     - run ``dropped``

@@ -196,19 +196,27 @@ Dropped-sample count (release 1.1). DROPPED counts the samples dropped at a
 full buffer, so that the uplink can bridge a gap of known length. It adds one
 for each dropped sample and holds at 0xFFFF. A read of DROPPED returns the
 count and clears it. The read takes its value at the ``core_clk`` edge at
-which the decoder starts the read, which is the edge that loads the read
-response. The decoder starts a read when it decodes the read's header and no
-earlier response is still waiting for the output. A sample dropped at that same
-edge is not in the returned value. It counts toward the next read, so no drop
-is lost or counted twice between two reads. A write to 0x108 is ignored, like
-a write to any read-only register. STATUS.OVERFLOW, its clear and the marker
-rules are unchanged, so OVERFLOW still says that something was lost and
-DROPPED says how much.
+which the decoder starts the read, which is the edge that loads the command
+block's response register. The decoder starts a read when it decodes the
+read's header, no earlier response is waiting for the output and no
+coefficient access is in flight. A sample dropped at that same edge is not in
+the returned value. It counts toward the next read, so no drop is lost or
+counted twice between two reads. A response that has taken its value is kept
+through a fabric reset and leaves as usual, so a fabric reset loses no count.
+A write to 0x108 is ignored, like a write to any read-only register.
+STATUS.OVERFLOW, its clear and the marker rules are unchanged, so OVERFLOW
+still says that something was lost and DROPPED says how much.
 
-For example, with the buffer full and one sample dropped every 2,048 accepted
-bits, a read returns the drops since the previous read, and the sum of all
-values read over an acquisition, with a last read after the uplink has caught
-up, equals the number of samples missing from the stream.
+The start edge lies a few ``core_clk`` cycles after the header is transferred
+on ``cmd_*``, behind the command FIFO's synchronizer. Seen at the ports, a read
+therefore returns every drop of a sample that was due before its header was
+transferred, and may also hold drops up to the cycle in which its response
+appears on ``out_*``. For example, with the buffer full and one sample dropped
+every 2,048 accepted bits, each read returns the drops since the previous read,
+and as long as no read returns 0xFFFF, the sum of all values read over an
+acquisition, with a last read after the uplink has caught up, equals the
+number of samples missing from the stream. The count runs on the free-running
+core clock, so reads and clears work while ``afe_enable`` is low.
 
 Command stream
 --------------
@@ -394,6 +402,8 @@ Collisions
        the edge
    * - sample dropped while DROPPED is 0xFFFF
      - DROPPED stays 0xFFFF
+   * - fabric reset while a DROPPED response waits for the output
+     - the response is kept and sent, and the count it took is not lost
    * - write to DROPPED
      - ignored, the count is kept
    * - engine and command access the coefficient bank in one cycle

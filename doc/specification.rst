@@ -537,15 +537,17 @@ Release 1.1
 Release 1.1 adds the dropped-sample count DROPPED (0x108) of the interface
 page. It is made as a functional ECO on the routed database of release 1.0,
 so the RTL, constraints and layout scripts of 1.0 stay as they are and still
-rebuild that database exactly. The RTL and testbench changes are patches in
-``eco/``, which make applies to a copy of the sources.
+rebuild that database exactly (``make base-check`` compares its final DEF
+with the released one). The RTL and testbench changes are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy of the
+sources in ``build/eco/src``.
 
 Function
 ~~~~~~~~
 
 The count is the 16-bit register ``dropped_count`` in the output stage,
-beside ``overflow``, and it is cleared by the core reset. In each cycle it
-takes one of three values:
+beside ``overflow``, on the free-running core clock and cleared by the core
+reset. In each cycle it takes one of three values:
 
 .. list-table::
    :header-rows: 1
@@ -560,41 +562,67 @@ takes one of three values:
      - 0xFFFF
 
 ``drop`` is the output stage's existing signal for a sample that arrives at
-a full buffer. The command decoder raises ``dropped_read`` in the cycle in
-which it starts a read of 0x108, which is the cycle whose edge loads the read
-response with the old count. The response register ``resp_data`` therefore
-gets one more input in its read multiplexer, and ``dropped_count`` is new.
-No other register changes its next-state function, and the equivalence check
-of the routed netlist against the resynthesized one proves that.
+a full buffer, high for one cycle per sample. The command decoder raises
+``dropped_read`` in the cycle in which it starts a read of 0x108. A read only
+starts while no response waits and no coefficient access is in flight, so
+that is always the cycle whose edge loads ``resp_data`` with the old count.
+The response register ``resp_data`` gets one more input in its read
+multiplexer, and ``dropped_count`` is new. Saturation is reached only after
+65,535 drops, about 1.3e8 core cycles, so it is proved on the output stage
+rather than simulated.
 
 Cone extraction
 ~~~~~~~~~~~~~~~
 
-The patched copy is synthesized with the same script as 1.0. The ECO stage
-then works on 1.0's routed database:
+Synthesis restructures the whole netlist when the RTL changes, so the
+changed registers cannot be found by comparing gates. They are named from
+the RTL change in ``flow/eco1.mk`` (``resp_data`` and ``dropped_count``), and
+the sign-off's equivalence check of the routed netlist against the
+resynthesized one fails if any other register needed a change. The patched
+copy is synthesized with the same script as 1.0, and the ECO stage then
+works on 1.0's final database:
 
-1. In the new netlist, the fan-in cone of each changed or new register is
-   traced back from its D pin through combinational cells. A cone ends at a
-   register output, an input port, a macro output or a tie cell. Registers
-   keep their names across synthesis runs, so each end is found in the
-   database by name. An input port is joined after its port buffer.
-2. The cone's cells are created in the database with names of the form
-   ``eco1_*``, and the changed registers' D pins are moved to the new cones.
-   The new registers are created as scan flops (sg13g2_sdfrbpq_1) with the
-   names that synthesis gave them.
-3. Cells of 1.0 whose outputs are left without a load are removed, and the
-   sweep repeats until no such cell is left. Clock-tree cells, port diodes,
-   tie cells with loads, fill and tap cells are never removed.
-4. Each new cell is put at the mean position of the pins that it connects to,
-   and then legalized with every start cell locked, so only new cells take
+1. In the new netlist, the fan-in cone of each of the 32 registers is traced
+   back from its D pin through combinational cells. A cone ends at a
+   register or clock-gate output, a macro output or an input port. Tie cells
+   are copied with the cone. Registers keep their names across synthesis
+   runs, so each end is found in the database by name, and a missing one
+   stops the stage. An input port is joined behind its port buffer.
+2. The 627 cone gates are created in the database as ``eco1_*``, the
+   changed registers' D pins move to the new cones, and the 16 new registers
+   are created as scan flops (sg13g2_sdfrbpq_1) with the names that
+   synthesis gave them.
+3. Starting from the nets that lost a D pin, a gate whose output drives
+   nothing any more is removed, with any antenna diode on that net, and the
+   nets at its inputs are looked at in turn. Registers, macros and dont_touch
+   cells are never removed. This removes the 414 gates and buffers of 1.0's
+   old cones.
+4. Each new cell starts at the mean position of the cells it connects to,
+   found by 40 rounds of averaging from the fixed cells, and is then
+   legalized with every start cell locked, so only new cells take free
    sites. Fill cells are removed first and put back after routing.
-5. Each new flop is clocked from the leaf net of the nearest register that has
-   the same clock root in the new netlist (the core clock, or the same clock
-   gate), on a leaf with fewer than 8 sinks, the kit's fanout limit.
-6. The nets whose pins changed are unrouted and routed again incrementally,
-   then antennas are checked and repaired, fill goes back, and the GDS is
-   written without a timestamp. Timing is repaired on the routed database only
-   where a path misses.
+5. A cone end is a register output that also drives paths of 1.0. Where
+   the new loads of a cone end lie more than 100 um from its driver, a
+   buffer beside the driver takes them, so the old paths see one short
+   branch. Without it, the long new wire on ``u_dc.k[1]`` took 0.6 ns from
+   a DC-loop path. The nets of the change then get a design repair (slew,
+   load and fanout) with every start cell and every other net held, because
+   some cone ends join register outputs that 1.0 had buffered.
+6. Each new flop takes its clock, reset and scan enable from the net of the
+   nearest register whose pin has the same root in the new netlist, on a net
+   with fewer than 8 loads (the kit's fanout limit), counted again after
+   each connection.
+7. The nets whose pins changed are unrouted and routed again incrementally,
+   antennas are checked and repaired for up to four rounds, fill goes back
+   and the supplies are connected.
+8. A repair stage extracts the routed layout in both modes and repairs
+   setup under 0.5 ns and hold under 0.05 ns, again only on new cells and
+   nets. The setup guard keeps the new count logic near the margin of the
+   paths of 1.0 (0.83 ns in the flow's reading), and the hold guard covers
+   the flow's extraction, which on 1.0 read hold about 30 ps better than
+   the sign-off.
+9. The flow's last stages write the final database and GDS, and the GDS is
+   written again without its date, so that a rebuild gives the same bytes.
 
 Every ECO stage reads the mode constraints itself. The floorplan stage of 1.0
 lost the two ``set_false_path -hold`` crossing exceptions when it wrote its
@@ -605,53 +633,63 @@ complete. 1.0's flow keeps that behaviour.
 Scan
 ~~~~
 
-Full scan is kept. The 16 new flops join the ``core_clk`` chain of the
-nearest existing flop, inserted after that flop in order of position, so
-that chain grows by 16 and the others keep their length. Their scan enable
-comes from the scan-enable net of a nearby flop, with the same fanout limit.
-The scan description and the scan shift simulation trace the chains from the
-routed netlist, so they follow the new lengths.
+Full scan is kept. The 16 new flops join the chain of the nearest register
+on the same clock root (the ungated ``core_clk``), right after it and in
+order of position. That register must not feed its follower's D pin, so no
+synchronizer pair is split. Chain 5 grows from 781 to 797 flops and the
+others keep their length. The scan description and the scan shift
+simulation trace the chains from the routed netlist, so they follow the new
+lengths.
 
 Spare cells
 ~~~~~~~~~~~
 
 The base layers are open in this change, so it also seeds spare cells for a
-later metal-only change. 60 clusters, about 1% of the cells, are spread on a
-grid over the logic area of the core, away from the SRAMs. Each cluster
-holds:
+later metal-only change. One cluster is placed every 150 um in both
+directions over the core, except within 20 um of an SRAM, which gives 58
+clusters. Each cluster holds:
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
      - Count
+     - Inputs tied to
    * - sg13g2_nand2_1
      - 1
+     - first tie cell
    * - sg13g2_nor2_1
      - 1
+     - first tie cell
    * - sg13g2_inv_1
      - 1
-   * - sg13g2_mux2_1
-     - 1
+     - first tie cell
    * - sg13g2_buf_1
      - 1
+     - first tie cell
+   * - sg13g2_mux2_1
+     - 1
+     - second tie cell
    * - sg13g2_sdfrbpq_1
      - 1
+     - second tie cell
    * - sg13g2_tielo
      - 2
+     -
 
-Every spare input is tied low, the gates on one tie cell and the flop on the
-other, so no tie net has more than 8 loads. Outputs are left open, and every
-spare cell is set dont_touch. The spares take only free sites, with every
-other cell locked. The flop's clock is tied too, so it adds no load to the
-clock tree.
+The 348 spare gates and flops are 0.9% of the cells, and with their tie
+cells the spares are 464 cells. Each tie cell drives at most 8 pins, the
+kit's fanout limit. Outputs are left open, and every spare cell is set
+dont_touch. The spare flop's clock, reset and scan pins are tied too, so it
+adds no load to the clock tree and is in no chain. Cluster k is named
+``spare_k_*``, numbered from the south-west corner row by row, and the
+integration notes give their positions.
 
 Sign-off
 ~~~~~~~~
 
-The ECO has its own sign-off configuration, a variant of cwd_rx with the
-same locked limits. Its ``[frozen]`` table starts from 1.0's routed layout
-and keeps ports, pins, pin order, outline and placement, except for the
-cells that the ECO removes. Its goals bound the cells added, removed and
-moved and the nets rerouted, derived from the cones and the spare count
-before the run.
+The ECO has its own sign-off configuration, the variant ``cwd_rx-eco1`` with
+the same locked limits. Its ``[frozen]`` table starts from 1.0's final DEF and
+keeps ports, pins, pin order, outline and placement, except for the cells
+that the ECO removes. Its goals bound the cells added, removed and moved and
+the nets rerouted, derived before the run in ``runs/eco-1.rst``.

@@ -96,8 +96,10 @@ sample that is stored instead.
 Runs and checks
 ---------------
 
-The testbench has nine runs, about 20 s together in Verilator against the
-sign-off's limit of 40 s. ``make bench`` runs them in the simulator and
+The testbench of release 1.0 has nine runs, about 20 s together in
+Verilator against the sign-off's limit of 40 s. Release 1.1 adds the run
+``dropped`` (1.14 million core cycles) in ``eco/tb.patch``, which brings the
+ten runs to about 34 s. ``make bench`` runs them in the simulator and
 ``make bench-verilator`` in Verilator, both from the list in ``design.json``.
 A run passes when its last verdict line is BENCH PASS, it printed no error
 and its exit code is 0. The sign-off command builds its own copy of the
@@ -145,6 +147,14 @@ all ones), and uses them for coverage and mutants.
        packet and in each cycle of a FIFO transfer, in mid-stream, with the
        enable held high through a core reset, and an access in the first
        cycle after (DR-3, R2-2)
+   * - ``dropped`` (release 1.1)
+     - DROPPED: 0 after reset and with no drops, exactly 15 in the first
+       read after drops start, a read that clears, 16 reads swept one core
+       cycle later per drop so that one meets a drop at its edge with the sum
+       conserved, an ignored write, a core reset in mid-count and a read in
+       the first cycle after it, a read right behind a coefficient read, a
+       response kept through a fabric reset, and the sum of every value read
+       equal to the samples missing from the stream (R4-1 to R4-5)
 
 Our own checks outside the sign-off command, and the bad input that each
 was seen to fail on:
@@ -203,6 +213,17 @@ was seen to fail on:
    * - scan shift through every chain
      - ``make scan-sim``
      - ``make scan-sim-broken`` (one scan input tied low)
+   * - DROPPED saturates, adds exactly one per drop, clears on a read and
+       on reset (release 1.1, k-induction on the patched output stage)
+     - ``make eco-proof``
+     - ``make eco-proof-bad`` (``eco/proof/wrap.patch``, a count that wraps
+       to 0)
+   * - release 1.0 rebuilds exactly
+     - ``make base-check``
+     - ``make base-check-bad`` (the final DEF of release 1.1)
+   * - spare-cell table of the integration notes
+     - ``make eco-handoff``
+     - ``make spare-table-bad`` (the final database of release 1.0)
    * - equivalence of the placed netlist and the RTL
      - ``make equivalence``
      - one gate changed in a scratch copy of the placed netlist
@@ -260,6 +281,16 @@ Weaknesses found by probes
 --------------------------
 
 These were found while the tests above were written, and are open:
+
+- The ``dropped`` run does not kill every mutant of the new count. Count
+  bits 4 to 15 stuck at 0, a changed saturation constant and a missing
+  saturation pass the run, because no run reaches 16 drops in one read or
+  0xFFFF. The proof catches each of them, but the sign-off counts only
+  testbench runs, so such a mutant would survive its check if drawn. The
+  sign-off of release 1.1 drew none of them.
+- The sweep in ``dropped`` is centred on the output stage's present
+  latency, 10 cycles. A pipeline change of more than 8 cycles makes the run
+  fail rather than pass quietly.
 
 - The interface says that writes decoded after bit 2048m - 2 wait for the
   following boundary even when the enable pauses at the boundary. In the
