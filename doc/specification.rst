@@ -616,7 +616,7 @@ works on 1.0's final database:
    antennas are checked and repaired for up to four rounds, fill goes back
    and the supplies are connected.
 8. A repair stage extracts the routed layout in both modes and repairs
-   setup under 0.5 ns and hold under 0.05 ns, again only on new cells and
+   setup under 0.8 ns and hold under 0.05 ns, again only on new cells and
    nets. The setup guard keeps the new count logic near the margin of the
    paths of 1.0 (0.83 ns in the flow's reading), and the hold guard covers
    the flow's extraction, which on 1.0 read hold about 30 ps better than

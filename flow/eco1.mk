@@ -17,7 +17,7 @@ export SPARE_MACRO_KEEPOUT := 20
 
 # Routing and repair
 export ECO_ANTENNA_ROUNDS := 4
-export ECO_SETUP_GUARD := 0.5
+export ECO_SETUP_GUARD := 0.8
 
 # Cone ends whose new loads lie farther than this from the driver get a
 # buffer beside the driver

@@ -340,8 +340,10 @@ check_placement
 # Cone ends join register outputs that 1.0 may have buffered, so the changed
 # nets are repaired, with every start cell and every other net held.
 hold_start 1
+lock_start 1
 estimate_parasitics -placement
 repair_design
+lock_start 0
 legalize_new
 hold_start 0
 check_placement

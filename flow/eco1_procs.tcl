@@ -2,18 +2,24 @@
 # The start cells are those of 1.0's database, in ::start_status with their
 # placement status. ::touched holds the names of the nets of the change.
 
-# Legalize new cells only, with every start cell locked
-proc legalize_new {} {
-    foreach inst [$::block getInsts] {
-        if {[dict exists $::start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
+# Lock every placed start cell, or give each its status back
+proc lock_start {value} {
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[dict exists $::start_status $name]} { $inst setPlacementStatus [dict get $::start_status $name] }
+        if {![dict exists $::start_status $name]} continue
+        if {$value && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        } elseif {!$value} {
+            $inst setPlacementStatus [dict get $::start_status $name]
+        }
     }
+}
+
+# Legalize new cells only
+proc legalize_new {} {
+    lock_start 1
+    detailed_placement
+    lock_start 0
 }
 
 # Hold start cells and untouched nets, so that a repair only buffers the

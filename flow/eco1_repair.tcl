@@ -85,7 +85,10 @@ if {!$func_misses && !$shift_misses && !$broken} {
 remove_fillers
 source [file join [file dirname [info script]] layers.tcl]
 global_route -start_incremental
+# The repair legalizes as it resizes, so the start cells stay locked
+# throughout, and held so that they keep their sizes.
 hold_start 1
+lock_start 1
 if {$shift_misses} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
@@ -97,6 +100,7 @@ if {$func_misses} {
     repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_GUARD) + $::env(SETUP_SLACK_MARGIN)}]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+lock_start 0
 hold_start 0
 legalize_new
 global_route -end_incremental
