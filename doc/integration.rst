@@ -5,7 +5,61 @@ cwd_rx is handed to the chip as a hard block. These notes give what the top
 level needs to place it, connect it, time it and test it. The ports and
 their behaviour are in :doc:`interface`, and the reasons behind the
 floorplan are in :doc:`specification`. The figures come from the final
-layout of release 1.0 (see :doc:`release_notes`).
+layout of release 1.0 unless they are marked as release 1.1 (see
+:doc:`release_notes`).
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register DROPPED (0x108) as an ECO on the
+routed layout of release 1.0. Ports, pins, pin order, outline and the
+placement of every cell of 1.0 are unchanged, so the top keeps its
+floorplan, its wiring to the block and its power feeds. What the top takes
+again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - abstract
+     - ``views/1.1/cwd_rx.lef``, equal byte for byte to 1.0's
+   * - timing models
+     - ``views/1.1/cwd_rx_*.lib``, new, because the new logic changes the
+       paths behind the output and command ports slightly
+   * - scan chains
+     - ``views/1.1/cwd_rx_scan.txt``: chain 5 holds 797 flops, the 16 new
+       ones after ``u_command.coef_cmd_addr[0]``, and the other chains are
+       unchanged
+   * - layout, netlist, parasitics
+     - rebuilt by ``make eco-handoff`` in ``build/eco/handoff``, with sizes
+       and SHA-256 in ``views/1.1/MANIFEST.txt``. The GDS of 1.1 is written
+       without a date, so every rebuilt file, the GDS included, can be
+       checked against the manifest.
+   * - constraints
+     - unchanged
+
+The views of 1.0 stay in ``views/`` for a top that has not taken the change.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 also carries spare cells for a later change in metal alone.
+There are 58 clusters on a grid of 150 um over the core, none within 20 um
+of an SRAM. Each cluster holds a two-input NAND (``spare_k_nand``,
+sg13g2_nand2_1), a two-input NOR (``spare_k_nor``, sg13g2_nor2_1), an
+inverter (``spare_k_inv``, sg13g2_inv_1), a buffer (``spare_k_buf``,
+sg13g2_buf_1), a multiplexer (``spare_k_mux``, sg13g2_mux2_1), a scan flop
+(``spare_k_flop``, sg13g2_sdfrbpq_1) and two tie-low cells
+(``spare_k_tie_gates`` for the four gates, ``spare_k_tie_flop`` for the
+multiplexer and the flop). Every input is tied low and every output is
+open. The flop's clock, reset and scan pins are tied too, so it is in no
+chain and clocks nothing. The spares are dont_touch in the block's
+database. The DEF and the netlist cannot carry that attribute, so a tool
+that reads them at the top must keep ``spare_*`` cells itself. The table
+gives each cluster's centre and the size of the square that holds its cells.
+
+.. include:: spare_table.rst
 
 Views
 -----

@@ -13,14 +13,15 @@ gds = "build/eco/final.gds"
 
 # Targets of the change, derived in runs/eco-1.rst from the synthesized
 # cones and the spare count before the run: the new cone gates, registers
-# and spare cells, with a tenth of the cone for repair buffers and diodes;
-# the old cone with a quarter more for the buffers that 1.0's layout added
-# to it; no start cell moved; and twice the nets whose pins change, because
-# the router also rips up neighbours of the nets it routes.
+# and spare cells, with at most one isolating buffer per cone end and a
+# tenth of the cone for repair buffers and diodes; the old cone with a
+# quarter more for the buffers that 1.0's layout added to it; no start cell
+# moved; and twice the nets whose pins change, because the router also rips
+# up neighbours of the nets it routes.
 [[goal]]
 figure = "cells_added"
 min = 1107
-max = 1170
+max = 1569
 
 [[goal]]
 figure = "cells_removed"
