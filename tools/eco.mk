@@ -105,8 +105,8 @@ ECO_ON_LAYOUT := HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_FINAL_DEF=$(ECO_DIR)/fin
 	HANDOFF_FINAL_GDS=$(ECO_DIR)/final.gds VIEWS_DIR=views/1.1 VIEWS_CHECK_DIR=$(ECO_DIR)/views_check \
 	ROUTE_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan NETLIST=$(ECO_DIR)/final.def \
 	-o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.gds
-.PHONY: eco-handoff eco-views eco-check-views eco-backend-checks eco-scan-sim
-eco-handoff eco-views eco-check-views eco-backend-checks eco-scan-sim: eco
+.PHONY: eco-handoff eco-views eco-check-views eco-backend-checks eco-scan-sim eco-routed-image
+eco-handoff eco-views eco-check-views eco-backend-checks eco-scan-sim eco-routed-image: eco
 	$(MAKE) --no-print-directory $(subst eco-,,$@) $(ECO_ON_LAYOUT)
 
 # Sign-off of 1.1
