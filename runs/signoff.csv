@@ -13,3 +13,17 @@ cwd_rx,setup_slack_ns,0.761463
 cwd_rx,synth_cells,37193
 cwd_rx,timed_endpoints,39699
 cwd_rx,wire_length_um,1.60527e+06
+cwd_rx-eco1,bench_cycles_per_sample,2048
+cwd_rx-eco1,cell_area_um2,708899
+cwd_rx-eco1,core_area_um2,1.65256e+06
+cwd_rx-eco1,die_area_um2,1.71494e+06
+cwd_rx-eco1,excepted_endpoints,11426
+cwd_rx-eco1,exceptions,19
+cwd_rx-eco1,hold_slack_ns,0.065387
+cwd_rx-eco1,max_delays_ns,22
+cwd_rx-eco1,period_ns,7
+cwd_rx-eco1,power_mw,42.5565
+cwd_rx-eco1,setup_slack_ns,0.61214
+cwd_rx-eco1,synth_cells,37389
+cwd_rx-eco1,timed_endpoints,39811
+cwd_rx-eco1,wire_length_um,1.64017e+06
