@@ -1,19 +1,160 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register DROPPED (0x108), which counts the
+samples dropped at a full output buffer since its last read, clears on its
+own read and holds at 0xFFFF (:doc:`interface`). It is made as an ECO on the
+routed layout of release 1.0 (:doc:`specification`, Release 1.1). It is the
+layout of commit ceb38df. ``make signoff`` rebuilt 1.0 and then 1.1 from a
+clean checkout of that commit, and the sign-off command ended in SIGNOFF
+PASS on 1.1 with its figures recorded, its frozen table and its goals, and
+on 1.0 (run signoff-5). A run with ``--release`` on the 1.1 build ended in
+SIGNOFF PASS with nothing open (run release-2).
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL patch adds ``dropped_count`` to the output stage and the read of
+  0x108 to the command decoder. Nothing else in the function changes.
+- The ECO copied 627 gates and 16 scan flops into 1.0's database, removed
+  the 414 gates and buffers of the old cones, added 42 isolating buffers,
+  20 repair buffers and 3 hold buffers, and resized 23 of the new cells.
+  Ports, pins, pin order, outline, the clock tree and the placement of every
+  other cell are those of 1.0 (``runs/eco-1.rst``).
+- 58 clusters of spare cells, 348 spare gates and flops with 116 tie cells,
+  are ready for a change in metal alone (:doc:`integration`, Spare cells).
+- Chain 5 holds 797 flops, and the other chains are unchanged.
+- The testbench has the run ``dropped``, and the count's saturation is
+  proved (``make eco-proof``).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the specification
+     - Release 1.1
+     - Run
+   * - core clock 142.86 MHz at the slow corner, with OCV
+     - +0.612 ns worst setup slack in func at 7.0 ns
+     - signoff-5
+   * - hold at the fast corner, 50 ps uncertainty
+     - +0.065 ns in func, +0.073 ns in shift
+     - signoff-5
+   * - scan shift 25 MHz
+     - +5.028 ns worst setup slack at the slow corner
+     - signoff-5
+   * - the frozen layout of 1.0 and the goals of the change
+     - 1,172 cells added, 414 removed, 0 moved, 1,957 nets
+       rerouted, all within their goals
+     - signoff-5
+   * - static IR drop within 3% per rail
+     - 0.055% (0.66 mV) at the workload's 42.6 mW
+     - signoff-5
+   * - die area at most 1,725,000 um2
+     - 1,714,940 um2, as 1.0
+     - signoff-5
+   * - DRC and LVS without waiver
+     - 0 markers, LVS clean
+     - signoff-5
+
+Closed in this release
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The dropped-sample count, with its run, its proof and the five new
+  collision rows of the interface.
+- Five survivors of 1.0's mutant check: one is killed by the ``config``
+  run, and four are shown equivalent (:doc:`verification`).
+- The README and these notes name release 1.0 by its commit, since the
+  repository carries no tag.
+- ``doc/images/placed.png`` shows the released placement.
+- The ECO stages read the mode constraints themselves. 1.0's floorplan
+  stage wrote its constraints after scan replacement without the two
+  ``set_false_path -hold`` crossing exceptions (STA-3139 in its log), so
+  1.0's placement ran without them. Its clock-tree stage reread the mode
+  constraints, so the later stages of 1.0 were complete, and 1.0's flow is
+  left as it is.
+- The GDS of 1.1 is written without a date, so the sign-off compares its
+  manifest with the rebuilt views.
+
+Open
+~~~~
+
+The open items of the README stand. None of them is a miss of the
+sign-off, and ``signoff/pending`` is empty.
+
+Views
+~~~~~
+
+The views of 1.1 are committed in ``views/1.1/``. The abstract is equal to
+1.0's byte for byte, since pins and outline are frozen. The rest are
+rebuilt from the committed sources by ``make eco-handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size (bytes)
+     - SHA-256
+   * - ``cwd_rx.gds``
+     - 48,890,516
+     - ``4b60224e665966a50731aab19d379a9d007fd9b232aac26054df6f54deeea507``
+   * - ``cwd_rx.v``
+     - 7,571,922
+     - ``0d7fd90e274463c82ee29f263fc131d001275bdd9251a1de316ed7e09ac9862b``
+   * - ``cwd_rx_slow.spef``
+     - 42,894,105
+     - ``904617edc054d2f054552834f426ea2737787f71d33595bf7773fc557cc4bb9f``
+   * - ``cwd_rx_typ.spef``
+     - 42,894,102
+     - ``2c24d16bd51dac4746eb8595e9a5e6e13246a6446006f4392f0168f4594df7ff``
+   * - ``cwd_rx_fast.spef``
+     - 42,894,105
+     - ``0f5e393b34d2454c93bade4f6bfd603a05655677420031d108e0d0ac89495a6a``
+
+Rebuilding
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+     - Time on 8 cores
+   * - ``make signoff``
+     - 1.0 from a clean checkout, the change, the views and the sign-off of
+       1.1 with our own checks, then ``make signoff-1.0``
+     - 75 minutes (run signoff-5)
+   * - ``make eco``
+     - the change on a built 1.0, to the GDS
+     - about 40 seconds
+   * - ``make eco-handoff``
+     - the views of 1.1 in ``build/eco/handoff/``
+     - 30 seconds once the layout exists
+   * - ``signoff run signoff/cwd_rx_eco1.toml --release``
+     - the release bars on the built 1.1
+     - 18 minutes (run release-2)
+
 Release 1.0
 -----------
 
-Release 1.0 of cwd_rx is the layout of commit 764be1a, which the annotated
-tag ``v1.0`` marks. ``make signoff`` rebuilt it from a clean checkout of that
-commit and the sign-off command ended in SIGNOFF PASS with its figures
-recorded (run signoff-4). A second run of the command with ``--release`` on
-the same build ended in SIGNOFF PASS with nothing open (run release-1).
-Later commits add records and documents only, and leave the sources of the
-layout as they are.
+Release 1.0 of cwd_rx is the layout of commit 764be1a, which
+``git checkout 764be1a`` gives. ``make signoff`` rebuilt it from a clean
+checkout of that commit and the sign-off command ended in SIGNOFF PASS with
+its figures recorded (run signoff-4). A second run of the command with
+``--release`` on the same build ended in SIGNOFF PASS with nothing open
+(run release-1). No tag marks the commit, because only the branch is
+handed on. Later commits leave the RTL, constraints and layout scripts of
+1.0 as they are: ``make signoff-1.0`` rebuilds and signs off the same
+layout, and ``make base-check`` compares its final DEF with the SHA-256 of
+run signoff-4 (``0d434904...ec7c59``).
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +215,7 @@ Targets
      - signoff-4
 
 Closed in this release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - Global routing of the east die margin: the output buffer stands one
   channel off the east edge above a band sized for the output stage and the
@@ -90,7 +231,7 @@ Closed in this release
   worst paths of the final layout (``runs/worst-paths.rst``).
 
 Open
-----
+~~~~
 
 The open items of the README stand: the cell count above the estimate, the
 bounds that the timing models leave out, the parts of the equivalence that
@@ -99,7 +240,7 @@ single activity. None of them is a miss of the sign-off, and
 ``signoff/pending`` is empty.
 
 Views
------
+~~~~~
 
 The views are described in :doc:`integration`. The abstract, the six timing
 models, the two SDC files and the scan chain list are committed in
@@ -132,7 +273,7 @@ SHA-256 for it with the same layout. The netlist and the SPEF files come out
 the same from every build.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -27,3 +27,4 @@ release-1,release,0.761,0.0,0.066,0,0,698225,56.8,signoff --release on the build
 eco-1,eco change,0.224,0.0,0.053,,0,,,first routed result of the change in our extraction; 627 cone gates and 16 flops in; 414 gates out; 58 spare clusters; 42 isolating buffers; 1237 nets routed
 eco-1,eco repair,0.745,0.0,0.053,,0,708899,57.5,setup guard 0.8 ns on new cells only: 23 resized and 3 hold buffers; shift setup 5.103 and hold 0.093
 signoff-5,sign-off 1.1,0.612,0.0,0.065,0,0,708899,57.5,make signoff --record from a clean checkout of ceb38df; cwd_rx-eco1 SIGNOFF PASS with frozen and goals; views and GDS rebuilt equal; own checks and scan simulation pass
+release-2,release 1.1,0.612,0.0,0.065,0,0,708899,57.5,signoff --release on the build of signoff-5 (clean clone of ceb38df); cwd_rx-eco1 SIGNOFF PASS with nothing open; record check passed
