@@ -207,11 +207,11 @@ A write to 0x108 is ignored, like a write to any read-only register.
 STATUS.OVERFLOW, its clear and the marker rules are unchanged, so OVERFLOW
 still says that something was lost and DROPPED says how much.
 
-The start edge lies a few ``core_clk`` cycles after the header is transferred
-on ``cmd_*``, behind the command FIFO's synchronizer. Seen at the ports, a read
-therefore returns every drop of a sample that was due before its header was
-transferred, and may also hold drops up to the cycle in which its response
-appears on ``out_*``. For example, with the buffer full and one sample dropped
+The start edge is the edge at which the header is decoded, five or more
+``core_clk`` edges after the header is transferred on ``cmd_*`` (see Command
+stream). Seen at the ports, a read therefore returns every drop of a sample
+that was due before its header was transferred, and may also hold drops up to
+the cycle in which its response appears on ``out_*``. For example, with the buffer full and one sample dropped
 every 2,048 accepted bits, each read returns the drops since the previous read,
 and as long as no read returns 0xFFFF, the sum of all values read over an
 acquisition, with a last read after the uplink has caught up, equals the
@@ -262,6 +262,11 @@ while either domain is in reset and while the command path clears after a
 reset. The FIFO fills when the decoder waits, which it does while a read
 response waits for the output or a coefficient access waits for an idle cycle
 of the coefficient bank.
+
+A word is decoded at the fifth ``core_clk`` edge after the ``fabric_clk``
+edge that transfers it, unless the decoder waits or an earlier word is still
+in the FIFO. Where the two edges come closer than the settling time of the
+synchronizer's flops, this can be the fourth or the sixth edge.
 
 Registers
 ---------
@@ -331,6 +336,11 @@ them are ignored, as are writes to read-only registers.
      - ``[15:0]`` samples dropped at a full output buffer since the last read
        of DROPPED or the end of the core reset, holding at 0xFFFF (release
        1.1)
+   * - 0x109
+     - REVISION
+     - read
+     - 0x0102
+     - ``[15:8]`` major and ``[7:0]`` minor release number (release 1.2)
    * - 0x200 to 0x21F
      - STEER
      - read/write
@@ -343,23 +353,70 @@ STEER), not the value in use. Fields outside those listed read 0.
 K_MIN and K_MAX values above 16 are taken as 16. If K_MIN is above K_MAX, K_MAX
 is taken as K_MIN. DC_CFG reads back what was written.
 
+Release number (release 1.2). REVISION reads 0x0102, the major release
+number 1 in ``[15:8]`` and the minor release number 2 in ``[7:0]``. It reads
+the same after either reset, with the enable low and behind any other access.
+A write to it is ignored and changes no other register.
+
+Releases 1.0 and 1.1 have no REVISION register and read 0 at 0x109, as at any
+unlisted address, so a read of 0 there means release 1.0 or 1.1. The two can
+be told apart without a write, because 1.1 returns the DROPPED count at 0x108
+and 1.0 always returns 0 there:
+
+1. After a core reset, hold ``out_ready`` low and ``afe_enable`` high for at
+   least 528,384 core cycles (258 sample periods, 3.7 ms), with no read of
+   0x108 in between. The output buffer fills and at least one sample is
+   dropped.
+2. With ``out_ready`` still low, send a read of STATUS and then a read of
+   0x108, and raise ``out_ready``.
+3. STATUS.OVERFLOW reads 1, which shows that samples were dropped. 0x108 then
+   reads a count above 0 on 1.1 and 0 on 1.0. If OVERFLOW reads 0, the enable
+   was not high for long enough, and the test has to be repeated.
+
+The samples of that acquisition are lost, and on 1.1 the read of 0x108 clears
+the count, so the test belongs to bring-up and not to an acquisition in use.
+
 Configuration and markers
 -------------------------
 
 CTRL, INC_HI, DC_CFG, DC_CLEAR and STEER hold configuration that the data path
 reads. A write to one of them is held and applied at a frame boundary, so that
-whole frames are made with one configuration. The front end decides which
-writes a boundary applies when it takes the second-last bit of a frame (bit
-2048m - 2 for the boundary of frame m). Writes decoded before that apply at
-that boundary, and later ones wait for the following boundary, even when the
-enable pauses at the boundary. After a core reset, writes decoded at least
-three core cycles before the first accepted bit apply to frame 0. Every write
-applied at the boundary of frame m gives one marker before sample m, however
-many writes it applies.
+whole frames are made with one configuration. Every write applied at the
+boundary of frame m gives one marker before sample m, however many writes it
+applies. A write is decoded n cycles before an edge when the ``core_clk``
+edge at which it is decoded lies n edges earlier. After a core reset, writes
+decoded at least three cycles before the edge that takes the first accepted
+bit apply to frame 0.
 
-Which frame a write lands in depends on when it crosses from the fabric
-domain, so a testbench must align on the markers and not on timing. Sample m is
-the first sample whose inputs include bits of frame m.
+At the boundary of frame m, two edges decide what is applied: the edge that
+takes bit 2048m - 2 (the decision bit) and the edge that takes bit 2048m - 1,
+the last bit of frame m - 1.
+
+- The boundary is armed if a configuration write that has not been applied
+  yet was decoded at least two cycles before the edge of the decision bit. A
+  boundary that is not armed applies nothing, and every pending write waits
+  for the following boundary.
+- An armed boundary applies every configuration write decoded at least two
+  cycles before the edge that takes bit 2048m - 1. Writes decoded later wait
+  for the following boundary.
+
+With the enable high, the two bits are taken on consecutive edges, so the two
+rules differ by one cycle. When the enable pauses between them, an armed
+boundary also applies the writes decoded during the pause up to two cycles
+before the enable brings bit 2048m - 1, while a boundary that is not armed
+applies none of them, however long the pause lasts.
+
+For example, let an INC_HI write of frame 0 be pending and the enable drop
+after bit 2046. A CTRL write whose last word is transferred during the pause
+is decoded five ``core_clk`` edges later. If that is at least two cycles
+before the edge that takes bit 2047, the new set is used from sample 1, and
+the one marker before sample 1 covers both writes. If it is later, the set
+waits for the boundary of frame 2 and gives its own marker before sample 2.
+Without the INC_HI write, the CTRL write waits for frame 2 in either case.
+
+Which frame a write lands in depends on the cycle in which it crosses from the
+fabric domain, so a testbench should align the samples on the markers and not
+on timing. Sample m is the first sample whose inputs include bits of frame m.
 
 A write to INC_LO alone changes nothing in the data path. It is held until the
 next INC_HI write, which commits the two halves together, so the data path
@@ -389,8 +446,8 @@ Collisions
      - each half-band output uses the set in use for the frame of its newest
        input; the change is seen at the marker
    * - DC_CLEAR while the enable is low
-     - held, and applied at the first boundary decided after it (d = 0,
-       k = K_MIN)
+     - held, and applied at the first boundary that the rules above give
+       (d = 0, k = K_MIN)
    * - overflow and a write of 1 to OVERFLOW in one cycle
      - OVERFLOW stays 1 (set wins)
    * - read response and sample ready in one cycle
@@ -406,6 +463,14 @@ Collisions
      - the response is kept and sent, and the count it took is not lost
    * - write to DROPPED
      - ignored, the count is kept
+   * - configuration write decoded while the enable pauses between bits
+       2048m - 2 and 2048m - 1
+     - applied at that boundary, under its one marker, if the boundary is
+       armed and the write was decoded at least two cycles before the edge
+       that takes bit 2048m - 1, and otherwise at the following boundary with
+       a marker of its own
+   * - write to REVISION
+     - ignored, REVISION still reads 0x0102 and no other register changes
    * - engine and command access the coefficient bank in one cycle
      - the engine goes first; the command waits for a cycle without an engine
        access, frozen cycles included

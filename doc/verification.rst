@@ -99,8 +99,13 @@ Runs and checks
 The testbench of release 1.0 has nine runs, about 20 s together in
 Verilator against the sign-off's limit of 40 s. Release 1.1 adds the run
 ``dropped`` (1.14 million core cycles) in ``eco/tb.patch``, which brings the
-ten runs to about 34 s. ``make bench`` runs them in the simulator and
-``make bench-verilator`` in Verilator, both from the list in ``design.json``.
+ten runs to about 34 s. Release 1.2 adds the run ``revision`` (9,600 core
+cycles) in ``eco/tb2.patch``, lengthens ``dropped`` to 1.41 million core
+cycles and tightens the paused boundary of ``config``. ``make bench`` runs
+them in the simulator and ``make bench-verilator`` in Verilator, both from
+the list in ``design.json``, and ``make eco-bench`` and ``make eco2-bench``
+(with their ``-verilator`` forms) do the same on the patched copies of 1.1
+and 1.2.
 A run passes when its last verdict line is BENCH PASS, it printed no error
 and its exit code is 0. The sign-off command builds its own copy of the
 testbench in Verilator, runs each of them on the RTL, on the synthesized
@@ -127,8 +132,13 @@ all ones), and uses them for coverage and mutants.
      - reset values, unmapped and read-only addresses, coefficient read-back,
        the collision cases with their markers (DR-4, DR-7), DC_K with odd
        bounds, and a CTRL write decoded while the enable pauses after the
-       decision bit, swept over 7 cycles of the pause, where no sample
-       before the new set's marker may show the new set
+       decision bit, swept over 7 cycles of the pause. From the core cycle
+       in which the write's last word was taken, the run works out the
+       boundary that the interface's rule gives, and fails when the marker
+       comes at the other one. Both boundaries must occur in the sweep, no
+       sample before the new set's marker may show the new set and none
+       after it may equal the old set's. A pause at a boundary that no
+       write armed must keep the write for the following boundary
    * - ``kbounds``
      - DC_K at both bounds (DR-10), a DC clear during 5,000 enable-low
        cycles (DR-6)
@@ -154,7 +164,16 @@ all ones), and uses them for coverage and mutants.
        conserved, an ignored write, a core reset in mid-count and a read in
        the first cycle after it, a read right behind a coefficient read, a
        response kept through a fabric reset, and the sum of every value read
-       equal to the samples missing from the stream (R4-1 to R4-5)
+       equal to the samples missing from the stream (R4-1 to R4-5). Since
+       release 1.2 the stall before the core reset drops 128 samples, read
+       exactly in one read that is decoded with the enable low, followed by
+       a read that finds the count cleared
+   * - ``revision`` (release 1.2)
+     - REVISION reads 0x0102 after reset, in the first cycle after a core
+       reset and after a fabric reset, right behind coefficient reads with
+       the engine running and with the enable low, and after three writes
+       to 0x109, which must leave every other register unchanged, the 256
+       coefficient words included
 
 Our own checks outside the sign-off command, and the bad input that each
 was seen to fail on:
@@ -218,6 +237,20 @@ was seen to fail on:
      - ``make eco-proof``
      - ``make eco-proof-bad`` (``eco/proof/wrap.patch``, a count that wraps
        to 0)
+   * - DROPPED holds at 0xFFFF through 65,536 drops in one read, and the
+       next read finds it cleared (release 1.2, the saturation run)
+     - ``make eco2-saturation``
+     - ``make eco2-saturation-bad`` (``tests/cases/eco2_saturation.patch``,
+       a count that holds at 0xFFFE)
+   * - the checks that release 1.2 adds to the runs ``dropped``,
+       ``config`` and ``revision``
+     - ``make eco2-bench-verilator``
+     - ``make eco2-bench-bad``: ``dropped`` on a count with bit 7 stuck at
+       0 (``tests/cases/eco2_count_bit7.patch``), ``config`` on a copy that
+       keeps a write decoded after the decision bit for the following
+       boundary even when the boundary is armed
+       (``tests/cases/eco2_paused_boundary.patch``), and ``revision`` on the
+       sources of 1.1, which read 0 at 0x109
    * - release 1.0 rebuilds exactly
      - ``make base-check``
      - ``make base-check-bad`` (the final DEF of release 1.1)
@@ -238,6 +271,9 @@ Each of the four was built by hand in a scratch copy of the RTL, and all nine
 runs passed on it with a hash of every output port (``out_valid``,
 ``out_tag`` and ``out_data`` at every core edge, ``cmd_ready`` at every
 fabric edge) equal to that of the unchanged RTL. They stay listed here.
+The coverage and mutant checks on the sources of release 1.2, with the
+eleven runs, left the same four survivors (28 of 30 and 18 of 20 caught)
+and covered 99.5% of the lines and 98.2% of the branches.
 
 .. list-table::
    :header-rows: 1
@@ -277,31 +313,95 @@ fabric edge) equal to that of the unchanged RTL. They stay listed here.
        state banks' address pins with their enable low, and operand selects
        of MAC stages whose values are dropped.
 
+Mutants of the dropped-sample count
+-----------------------------------
+
+A count whose bit k is stuck at 0 counts modulo 2^k, so a read of n drops
+shows it when n is at least 2^k. The table gives what catches each kind of
+mutant of ``u_output.dropped_count``. The sign-off counts only the runs of
+``design.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - a count bit inverted or stuck at 1
+     - ``dropped``, in its reads of 0
+   * - bits 0 to 3 stuck at 0
+     - ``dropped``, in the read of 15 drops
+   * - bits 4 to 7 stuck at 0
+     - ``dropped``, in the read of 128 drops (release 1.2)
+   * - bits 8 to 15 stuck at 0, a changed saturation constant, a missing
+       saturation
+     - the proof (``make eco-proof``) and the saturation run
+       (``make eco2-saturation``), neither of them a run of the sign-off
+
+Scratch copies of the RTL agree: with bit 4 or bit 7 stuck at 0,
+``dropped`` fails on the read of 128, and with bit 8 stuck at 0 or the
+count holding at 0xFFFE it passes. Bit 8 would need a read of 256 drops,
+which lengthens ``dropped`` by
+another 262,000 core cycles, about 3 s. The sign-off measured the eleven
+runs of release 1.2 at 30.9 s and 32.0 s, and the ten runs of 1.1 at 28.0 s
+in the same hour, on a machine shared with other jobs. With 256 drops it
+once measured 40.1 s, so 128 drops is as far as the 40 s budget goes.
+
+The saturation run (``make eco2-saturation``, test ``saturation`` with seed
+12) fills the buffer and then holds the uplink through 65,536 drops, one
+more than 0xFFFF, before a read decoded with the enable low. That read must
+return 0xFFFF, and the read behind it 0. On the sources of release 1.2 it
+took 134,746,279 core cycles and 1,672 s in Verilator, and printed::
+
+   saturation: 65536 drops in one read, 134746279 core cycles
+   saturation: 0 samples, 5 responses, 5 words on the output, 0 errors
+   BENCH PASS
+
+On ``tests/cases/eco2_saturation.patch`` it failed with ``read 108:
+expected ffff, seen fffe``, and on ``eco/proof/wrap.patch``, a count
+without saturation, with ``read 108: expected ffff, seen 0000``.
+
 Weaknesses found by probes
 --------------------------
 
 These were found while the tests above were written, and are open:
 
-- The ``dropped`` run does not kill every mutant of the new count. Count
-  bits 4 to 15 stuck at 0, a changed saturation constant and a missing
-  saturation pass the run, because no run reaches 16 drops in one read or
-  0xFFFF. The proof catches each of them, but the sign-off counts only
-  testbench runs, so such a mutant would survive its check if drawn. The
-  sign-off of release 1.1 drew none of them.
+- Count bits 8 to 15 stuck at 0, a changed saturation constant and a
+  missing saturation still pass every run of ``design.json``. The proof
+  and the saturation run catch each of them, but the sign-off counts only
+  its own list of runs, so such a mutant would survive its check if drawn.
+  The sign-off of release 1.1 drew none of them.
 - The sweep in ``dropped`` is centred on the output stage's present
   latency, 10 cycles. A pipeline change of more than 8 cycles makes the run
   fail rather than pass quietly.
 
-- The interface says that writes decoded after bit 2048m - 2 wait for the
-  following boundary even when the enable pauses at the boundary. In the
-  RTL, a write decoded during such a pause, a few core cycles or more
-  before the enable returns, is applied at the paused boundary, with its
-  single marker. Markers and data still agree, so the ``config`` run
-  accepts either boundary. The text or the RTL has to change in a later
-  release.
-- Run from a random start state in Verilator, the ``resets`` run fails on
-  the unchanged RTL at 19 ns with ``cmd_ready`` at 1 while ``fabric_rst_n``
-  is low, so RTL runs from a random start cannot tell a mutant from the
-  design there. The sign-off's gate-level runs from random start states
-  pass. The cause has not been traced.
+Settled in release 1.2
+----------------------
 
+- The interface said that writes decoded after bit 2048m - 2 wait for the
+  following boundary even when the enable pauses at the boundary, while the
+  RTL applies such a write at the paused boundary when that boundary is
+  armed. The interface now states the RTL's rule (Configuration and
+  markers, and the decoding time under Command stream), and ``config``
+  accepts only the boundary that the rule gives. On
+  ``tests/cases/eco2_paused_boundary.patch``, a copy that follows the old
+  text, the run of 1.1 passes and the run of 1.2 fails.
+- From a random start state in Verilator, every run used to fail at its
+  first fabric edge (19 ns in ``resets``) with ``cmd_ready`` at 1 while
+  ``fabric_rst_n`` was low. This was a simulation artifact, not a design
+  fault. The testbench held both resets low from time zero, which gives the
+  simulator no falling edge, so no asynchronous clear ran and each flop kept
+  its random value until its first clock edge. The kit's flops, and the
+  sign-off's gate models, clear on the level, and a probe found no path
+  that lets ``cmd_ready`` rise during the fabric reset. Driving the reset
+  pins high and then low fixed only about half of the failing starts,
+  because the synchronizer outputs then may start low and still give no
+  edge. The testbench now starts both resets high and drops them at 1 ns
+  with ``scan_mode`` high, which ties the internal reset nets to the pins,
+  and releases ``scan_mode`` after two core edges while both resets are
+  still held. All eleven runs then pass from random starts in Verilator
+  (seeds 1 to 8, all zeros and all ones) and in the simulator (two random
+  starts). A copy of the RTL whose ``cmd_ready`` register has no
+  asynchronous reset fails ``resets`` from every start.
+- No run read DROPPED with the enable low. ``dropped`` now takes its read
+  of 128 drops with the enable low, and ``revision`` reads REVISION with
+  the enable low as well.
