@@ -18,8 +18,8 @@ start = "build/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# No cell changes, and the 65 nets of the plan: 24 new, 16 old next-state
-# nets, 4 decode nets and 21 spare tie nets.
+# No cell changes, and the 19 nets of the plan: 8 new, 2 old next-state
+# nets, 4 decode nets and 5 spare tie nets.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -38,4 +38,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 65
+max = 19
