@@ -117,21 +117,23 @@ eco-signoff-run: eco $(ECO_DIR)/design.json
 eco-signoff-record:
 	$(MAKE) --no-print-directory eco-signoff-run SIGNOFF_FLAGS=--record
 
-# From a clean checkout: release 1.0 to its GDS, checked against the
-# released DEF, then the change, its views, its sign-off and our own checks
-# on it, and last the sign-off of 1.0 through its own target. A failing
-# sign-off does not stop the checks that follow it.
-.PHONY: signoff
-signoff:
+# Release 1.1 from a clean checkout: release 1.0 to its GDS, checked
+# against the released DEF, then the change, its views, its sign-off and our
+# own checks on it. A failing sign-off does not stop the checks that follow it.
+.PHONY: signoff-1.1 eco1-check
+signoff-1.1:
 	$(MAKE) --no-print-directory base-check
+	$(MAKE) --no-print-directory eco1-check
 	$(MAKE) --no-print-directory eco-handoff
 	-$(MAKE) --no-print-directory eco-signoff-run
 	$(MAKE) --no-print-directory eco-backend-checks
 	$(MAKE) --no-print-directory eco-check-views
 	$(MAKE) --no-print-directory eco-scan-sim
-	-$(MAKE) --no-print-directory signoff-1.0
 	@tail -1 $(ECO_DIR)/signoff.log | grep -q "SIGNOFF PASS"
-	@tail -1 $(ROUTE_DIR)/signoff.log | grep -q "SIGNOFF PASS"
+
+# The rebuilt 1.1 layout has to be the released one
+eco1-check: $(ECO_DIR)/final.def
+	sha256sum -c eco/eco1_layout.sha256
 
 # Spare-cell table of the integration notes, from the final database of 1.1
 eco-handoff: doc/spare_table.rst
