@@ -698,22 +698,24 @@ Release 1.2
 -----------
 
 Release 1.2 adds the read-only register REVISION (0x109) of the interface
-page, which reads 0x0102 (major revision 1 in bits 15:8, minor revision 2 in
+page, which reads 0x0102 (major release 1 in bits 15:8, minor release 2 in
 bits 7:0). It is made as a metal-only ECO on the routed database of release
 1.1. No cell is added, removed, moved or resized, fill included. The change
-uses the spare cells that 1.1 placed and the connections of cells that are
+uses spare cells that 1.1 placed and the connections of cells that are
 already there. 1.0 and 1.1 stay as they are and still rebuild to their
-released final DEFs. The RTL and testbench changes are ``eco/rtl2.patch``
-and ``eco/tb2.patch``, which make applies after the patches of 1.1.
+released final DEFs (``make base-check`` and ``make eco1-check``). The RTL
+and testbench changes are ``eco/rtl2.patch`` and ``eco/tb2.patch``, which
+make applies after the patches of 1.1.
 
 Function
 ~~~~~~~~
 
 In the RTL, REVISION is one more entry of the read multiplexer of
 ``resp_data``, with the constant 0x0102. A write to 0x109 matches no
-register and is dropped, as for any unlisted address. In the layout, each of
-the 16 ``resp_data`` registers gets a spare multiplexer in front of its D
-pin:
+register and is dropped, as for any unlisted address.
+
+In the layout, the two ``resp_data`` registers whose REVISION bit is 1 (bits
+1 and 8) each get a spare multiplexer in front of the D pin:
 
 .. list-table::
    :header-rows: 1
@@ -721,25 +723,55 @@ pin:
    * - Multiplexer pin
      - Connected to
    * - S
-     - ``revision_select_n``, buffered, low when a read of 0x109 loads the
-       response
+     - ``eco2_revision_select_n_20``, low in the cycle in which a read of 0x109
+       loads the response
    * - A1
      - the register's old next-state net
    * - A0
-     - the bit's value: the cluster's tie-low for a 0, the cluster's
-       inverter (its input on the other tie-low) for a 1
+     - the bit's value, a 1 from the cluster's tie-low through an inverting
+       spare gate
    * - X
      - the register's D pin
 
-When a read of 0x109 starts, the old next state of every ``resp_data`` bit
-is 0, because 0x109 was an unlisted address in 1.1. So the multiplexers
-change the register only in that cycle, and only to the tie values. A later
-metal-only change sets a new value by moving a multiplexer's A0 between the
-tie-low net and the cluster's inverter output, and needs no other cell.
+When a read of 0x109 starts, the old next state of every ``resp_data`` bit is
+0, because 0x109 was an unlisted address in 1.1. So the multiplexers change
+their registers only in that cycle, and only to the tie value, and the 14
+bits that read 0 need no cell. The value of each bit comes from a tie cell:
 
-The select comes from three spare gates on existing decode nets of 1.1. The
-nets carry these functions (``a`` is the address field of the decoded
-word):
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Value
+     - Cells and nets
+   * - 1
+     - 1
+     - ``spare_19_tie_gates`` (``spare_19_low_gates``), ``spare_19_inv``
+       (``eco2_revision_bit_1``), ``spare_19_mux``
+       (``eco2_resp_data_next_1``)
+   * - 8
+     - 1
+     - ``spare_20_tie_gates`` (``spare_20_low_gates``), ``spare_20_nand``
+       with both inputs on that net (``eco2_revision_bit_8``),
+       ``spare_20_mux`` (``eco2_resp_data_next_8``)
+   * - 0, 2 to 7, 9 to 15
+     - 0
+     - no cell: the read multiplexer of 1.1 gives 0 for an unlisted address
+
+A later metal-only change clears bit 1 or 8 by moving its multiplexer's A0
+onto the cluster's tie-low net. Setting any other bit needs one more spare
+multiplexer, wired like these, in front of that bit's register. That is a
+metal-only change too, but not a change of ties alone. The first plan put a
+multiplexer in front of all 16 registers so that every bit could be set by
+its ties, but the spare multiplexers nearest to the registers lie up to 390
+um away, and the detour of the old next state through them left bit 4 about
+0.16 ns short of the clock at the slow corner (review finding R5-1). The
+nearest free multiplexers for the other bits, and the timing they leave,
+have to be worked out again for each later change.
+
+The select comes from three spare gates on existing decode nets of 1.1 and a
+spare buffer beside the multiplexers. The decode nets carry these functions
+(``a`` is the address field of the decoded word):
 
 .. list-table::
    :header-rows: 1
@@ -753,8 +785,8 @@ word):
    * - ``eco1_net_220``
      - a[3:0] = 1001
    * - ``eco1_net_5``
-     - low in the cycle where a register read (not a coefficient read) loads
-       the response
+     - low in the cycle in which a register read (not a coefficient read)
+       loads the response
 
 .. list-table::
    :header-rows: 1
@@ -763,167 +795,62 @@ word):
      - Cell
      - Inputs
      - Output net
-   * - address high
-     - ``spare_9_nand``
+   * - address bits 11:4
+     - ``spare_21_nand``
      - ``eco1_net_44``, ``eco1_net_100``
      - ``eco2_revision_high_n``
-   * - read of 0x10x
+   * - register read of 0x10x
      - ``spare_21_nor``
      - ``eco1_net_5``, ``eco2_revision_high_n``
      - ``eco2_revision_load``
-   * - read of 0x109
-     - ``spare_21_nand``
+   * - register read of 0x109
+     - ``spare_9_nand``
      - ``eco2_revision_load``, ``eco1_net_220``
      - ``eco2_revision_select_n``
-   * - select buffers
-     - ``spare_19_buf``, ``spare_20_buf``, ``spare_22_buf``
+   * - select buffer
+     - ``spare_20_buf``
      - ``eco2_revision_select_n``
-     - ``eco2_revision_select_n_19``, ``_20``, ``_22``
+     - ``eco2_revision_select_n_20``
 
 The decode nets were found by evaluating every net in the fan-in of the
-response registers over all 4,096 addresses and every state of the eight
-decoder control registers, and the three gates were checked the same way
-against the read of 0x109. Each decode net keeps at most 8 loads, the kit's
-fanout limit (``eco1_net_5`` goes from 3 to 4, ``eco1_net_44`` from 1 to 2,
-``eco1_net_100`` from 4 to 5 and ``eco1_net_220`` from 3 to 4). The address
+response registers over all 4,096 addresses and every state of the
+decoder's other inputs (word valid, header and read bits, ``resp_valid``,
+``coef_cmd_req``, the FIFO's running flag and its synchronized clear), and
+the three gates were checked the same way against a register read of 0x109.
+Each decode net keeps at most 8 loads, the kit's fanout limit. The address
 compare ``eco1_net_30`` has the whole high part in one net, but it already
-drives 8 pins.
-
-Each bit is served by the spare multiplexer nearest to its register, with no
-cluster used twice:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bit
-     - Value
-     - Multiplexer
-     - A0
-     - Select
-     - Old next-state net
-   * - 0
-     - 0
-     - ``spare_23_mux``
-     - ``spare_23_low_flop``
-     - ``_22``
-     - ``eco1_net_2``
-   * - 1
-     - 1
-     - ``spare_32_mux``
-     - ``spare_32_inv`` (``eco2_revision_bit_1``)
-     - ``_20``
-     - ``eco1_net_202``
-   * - 2
-     - 0
-     - ``spare_22_mux``
-     - ``spare_22_low_flop``
-     - ``_22``
-     - ``eco1_net_248``
-   * - 3
-     - 0
-     - ``spare_21_mux``
-     - ``spare_21_low_flop``
-     - ``_20``
-     - ``eco1_net_297``
-   * - 4
-     - 0
-     - ``spare_33_mux``
-     - ``spare_33_low_flop``
-     - ``_22``
-     - ``eco1_net_342``
-   * - 5
-     - 0
-     - ``spare_10_mux``
-     - ``spare_10_low_flop``
-     - ``_22``
-     - ``eco1_net_387``
-   * - 6
-     - 0
-     - ``spare_9_mux``
-     - ``spare_9_low_flop``
-     - ``_22``
-     - ``eco1_net_468``
-   * - 7
-     - 0
-     - ``spare_8_mux``
-     - ``spare_8_low_flop``
-     - ``_20``
-     - ``eco1_net_506``
-   * - 8
-     - 1
-     - ``spare_20_mux``
-     - ``spare_20_inv`` (``eco2_revision_bit_8``)
-     - ``_20``
-     - ``eco1_net_539``
-   * - 9
-     - 0
-     - ``spare_31_mux``
-     - ``spare_31_low_flop``
-     - ``_19``
-     - ``eco1_net_553``
-   * - 10
-     - 0
-     - ``spare_18_mux``
-     - ``spare_18_low_flop``
-     - ``_19``
-     - ``eco1_net_159``
-   * - 11
-     - 0
-     - ``spare_43_mux``
-     - ``spare_43_low_flop``
-     - ``_19``
-     - ``eco1_net_176``
-   * - 12
-     - 0
-     - ``spare_30_mux``
-     - ``spare_30_low_flop``
-     - ``_19``
-     - ``eco1_net_185``
-   * - 13
-     - 0
-     - ``spare_7_mux``
-     - ``spare_7_low_flop``
-     - ``_19``
-     - ``eco1_net_190``
-   * - 14
-     - 0
-     - ``spare_6_mux``
-     - ``spare_6_low_flop``
-     - ``_19``
-     - ``eco1_net_194``
-   * - 15
-     - 0
-     - ``spare_19_mux``
-     - ``spare_19_low_flop``
-     - ``_19``
-     - ``eco1_net_198``
-
-The multiplexer output nets are ``eco2_resp_data_next_0`` to ``_15``. The
-connections are listed once, in ``flow/eco2_plan.tcl``, which the ECO stage
-reads. The spare multiplexers lie 17 to 393 um from their registers (3,948
-um in all), because the nearest 16 clusters spread over the core. That
-length is the price of a full-width value, and the paths have the margin for
-it (see below).
+drives 8 pins, so the plan joins ``eco1_net_44`` and ``eco1_net_100`` in a
+spare NAND beside the weak driver of ``eco1_net_44``. The connections are
+listed once, in ``flow/eco2_plan.tcl``, which the ECO stage reads.
 
 Routing and masks
 ~~~~~~~~~~~~~~~~~
 
-The change is routed on Metal1 to Metal3 with Via1 and Via2, so Via3,
+The change is routed on Metal2 and Metal3 with Via1 and Via2, so Via3,
 Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held.
-The router would rip up neighbours of the nets it routes, and a net rerouted
-whole would lose any Metal4 it had. So the stage routes in a scratch copy of
-the layout in which only the changed nets are signal nets and every other
-shape is a routing blockage, and then splices the new wiring into the
-patched layout:
+The router would rip up neighbours of the nets it routes, and a net routed
+again whole would lose any wiring it had above Metal3. So the stage routes
+in a scratch copy of the layout in which only the changed nets are signal
+nets and every other shape within 40 um of their pins is a routing
+blockage, with the rest of the die blocked on Metal1 to Metal3. It then
+splices the new wiring into the patched layout and checks that every pin of
+each changed net is joined (``flow/eco2_wiring.py``):
 
 - A net that is new, or whose wiring stays on Metal1 to Metal3, is routed
   whole.
-- A net with wiring above Metal3 that only gains a pin keeps its wiring, and
-  a branch is routed from its nearest pin to the new one.
-- A net with wiring above Metal3 that loses a pin (the old next-state nets of
-  bits 1 and 4) loses only the via stack on that pin, up to Metal3, and gains
-  its branch in the same way. The rest of its wiring stays as a short open
-  end of the same net.
+- A net with wiring above Metal3 that gains a pin keeps its wiring, and a
+  branch is routed to the new pin from the middle of the net's own Metal3
+  wire nearest to it (Metal2 where the net has no Metal3). A branch does not
+  start on a pin, because the via that the net already has there would
+  stand in the way of a second one.
+- A net with wiring above Metal3 that loses a pin loses the Via1 on that pin
+  and any wiring below Metal3 that then reaches no remaining pin. The rest
+  stays as a short open end of the same net. This applies to
+  ``eco1_net_202`` (bit 1's old next state, which moves from the D pin to the
+  multiplexer) and ``spare_20_low_flop`` (whose multiplexer pins leave).
+
+The output pin of ``spare_20_inv`` lies under a held Metal2 wire, so bit 8
+takes the cluster's NAND, whose output is 1 with both inputs on the tie.
 
 Nets and goals
 ~~~~~~~~~~~~~~
@@ -933,21 +860,20 @@ Nets and goals
 
    * - Nets
      - Count
-   * - new: 16 multiplexer outputs, 3 decode outputs, 3 select buffer
-       outputs, 2 inverter outputs
-     - 24
-   * - old next-state nets, moved from the D pin to A1
-     - 16
+   * - new: 2 multiplexer outputs, 2 value bits, 3 decode outputs, 1 select
+       buffer output
+     - 8
+   * - old next-state nets, moved from the D pin to A1 (``eco1_net_202``,
+       ``eco1_net_539``)
+     - 2
    * - decode nets with a new load
      - 4
-   * - ``spare_k_low_flop`` of the 16 multiplexer clusters (S and A1 leave,
-       and A0 too for a 1)
-     - 16
-   * - ``spare_k_low_gates`` of clusters 9, 19, 20, 21 and 22 (gate inputs
-       leave)
+   * - spare tie nets that lose pins (``spare_19_low_flop``,
+       ``spare_20_low_flop``, ``spare_20_low_gates``, ``spare_21_low_gates``,
+       ``spare_9_low_gates``)
      - 5
    * - all nets whose wiring changes
-     - 65
+     - 19
 
 The sign-off configuration ``signoff/cwd_rx_eco2.toml`` (variant
 ``cwd_rx-eco2``) has these goals and ``[frozen]`` table, with no exception:
@@ -960,23 +886,25 @@ The sign-off configuration ``signoff/cwd_rx_eco2.toml`` (variant
    * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
      - 0
    * - ``nets_rerouted``
-     - at most 65, the nets above
+     - at most 19, the nets above
    * - ``[frozen]`` keep
      - ports, pins, pin order, outline, clock tree and base layers
    * - ``[frozen]`` layers
      - Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
 
+The masks that change are Metal1 (the Via1 landings), Via1, Metal2, Via2 and
+Metal3.
+
 Timing
 ~~~~~~
 
-The new cells sit on two kinds of path of the core clock. The select comes
-from the command FIFO's output word through 1.1's decode, three spare gates
-and one buffer level to each multiplexer's S pin. The old next state of each
-bit takes a detour through its multiplexer. Both end at the ``resp_data``
-registers. The ECO's timing check extracts the routed layout with the same
-extraction as the hand-off SPEF (the sign-off's corners) and reports the
-worst setup and hold slack into each changed register, at the slow and fast
-corners in both modes. Its figures are recorded beside the sign-off's for
-the same paths in ``runs/eco-2.rst``, and they must agree within 50 ps. Only
-spare cells and rewiring can repair timing here, so a miss is reported with
-its paths rather than repaired.
+The new cells sit on paths of the core clock into ``resp_data[1]`` and
+``resp_data[8]``: the select from the command FIFO's output word through
+1.1's decode, the three spare gates and the buffer, and the old next state
+through its multiplexer. Every other response bit sees only the extra load
+on the decode nets. The ECO's timing check (``make eco2-timing``) reads the
+hand-off SPEF, which OpenROAD extracts from the final DEF as the sign-off
+does and scales to the sign-off's corners. It reports the slack at every
+endpoint in the fan-out of the 19 changed nets, in both modes at the slow
+and fast corners, on 1.1 and on 1.2. Only spare cells and rewiring could
+repair timing here, so a miss would be reported with its paths.

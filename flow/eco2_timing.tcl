@@ -1,4 +1,4 @@
-# Slack at every endpoint that a changed net of release 1.2 reaches, for one
+# Slack of the paths through the nets that release 1.2 changes, for one
 # layout, one mode and one corner
 # The SPEF is the hand-off's, extracted by OpenROAD as the sign-off does and
 # scaled to the corner, so the figures can be set beside the sign-off's.
@@ -22,37 +22,37 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $::env(READ_SPEF)
 
-# Endpoints: everything in the fan-out of the nets that the change touches.
-# A net that 1.1 lacks is found through the pins it joins in 1.2.
+# Changed paths: the worst path to each endpoint through each pin of the
+# nets that the change touches. A net that 1.1 lacks is found through the
+# pins it joins in 1.2.
+set check [expr {$corner eq "slow" ? "max" : "min"}]
 set endpoints {}
 set input [open $::env(ECO2_PINS)]
 while {[gets $input line] >= 0} {
     lassign $line net inst pin
-    set instance [get_cells -quiet $inst]
-    if {[llength $instance] != 1} {
-        puts "FAIL: no instance $inst"
+    set term [get_pins -quiet "$inst/$pin"]
+    if {[llength $term] != 1} {
+        puts "FAIL: no pin $inst/$pin"
         exit 1
     }
-    set term [get_pins -quiet -of_objects $instance -filter "lib_pin_name == $pin"]
-    foreach end [all_fanout -from $term -endpoints_only -flat] {
-        dict set endpoints [get_full_name $end] 1
+    foreach path [find_timing_paths -through $term -path_delay $check -group_path_count 5000 \
+            -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $endpoints $end] || $slack < [dict get $endpoints $end]} {
+            dict set endpoints $end $slack
+        }
     }
 }
 close $input
 if {[dict size $endpoints] == 0} {
-    puts "FAIL: no endpoint in the fan-out of the change"
+    puts "FAIL: no timed path through the change"
     exit 1
 }
 
-set check [expr {$corner eq "slow" ? "max" : "min"}]
 set worst ""
 foreach name [lsort [dict keys $endpoints]] {
-    set path [find_timing_paths -to [get_pins $name] -path_delay $check -group_path_count 1]
-    if {[llength $path] == 0} {
-        puts [format "endpoint %s untimed" $name]
-        continue
-    }
-    set slack [get_property $path slack]
+    set slack [dict get $endpoints $name]
     puts [format "endpoint %s %.3f" $name $slack]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
 }
