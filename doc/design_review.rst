@@ -423,3 +423,125 @@ specification, the interface or the ECO scripts before the sign-off run of
      - The model computes the sample stream, which DROPPED does not change.
        Each new collision row has a case in the ``dropped`` run.
      - run ``dropped``
+
+Review of the release 1.2 ECO plan
+----------------------------------
+
+The plan for release 1.2 (REVISION as a metal-only ECO on the routed layout
+of 1.1) was reviewed before the first ECO run, from the requirements, the
+interface and the plan alone (the specification's Release 1.2 section and
+``flow/eco2_plan.tcl`` as they stood then, with 16 multiplexers). The review
+used timing estimates of its own from the 1.1 layout. It found 11 faults:
+2 high, 6 medium and 3 low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R5-1
+     - high
+     - With a multiplexer in front of all 16 response registers, the old
+       next state of each bit runs out to a spare cluster and back, 252 to
+       775 um. The estimate gave bit 4 -0.16 ns and bit 5 -0.12 ns at the
+       slow corner, and the best choice of clusters still only +0.08 ns.
+     - Only bits 1 and 8, the bits that read 1, get a multiplexer, from
+       clusters 19 and 20 beside their registers. The other 14 bits read 0
+       through 1.1's read multiplexer. The specification says that a later
+       value that sets another bit needs one more spare multiplexer, so
+       such a change is metal-only but not a change of ties alone.
+     - ``make eco2-timing`` and the sign-off ``slack`` (+0.345 ns at
+       ``resp_data[1]``)
+   * - R5-2
+     - medium
+     - The branch on ``eco1_net_44``, driven by a weak NOR4 on 1.1's read
+       decode, slows every response bit.
+     - The address gate sits in cluster 21, 80 um from that driver, and the
+       last decode gate in cluster 9, beside ``eco1_net_220``'s driver. The
+       cost is still 0.75 ns on every response bit and on the DROPPED count,
+       which the check lists, and the worst path keeps +0.345 ns.
+     - ``make eco2-timing`` (every endpoint through the changed nets, on 1.1
+       and 1.2)
+   * - R5-3
+     - high
+     - The plan listed only the old next-state nets among the nets that lose
+       a pin and have wiring above Metal3. ``spare_20_low_flop`` (Metal4 and
+       Metal5) and ``spare_6_low_flop`` (Metal4) are such nets too, and the
+       literal rule of removing a via stack would have left a pin that
+       stays on the net open.
+     - The wiring script decides by the layers of each net, not by a list.
+       It removes the Via1 of each pin that leaves, then only the wiring below
+       Metal3 that reaches no remaining pin, and checks after the splice that
+       every pin of each changed net is joined. Cluster 6 is no longer used.
+     - the connectivity check of ``make eco2-route``, which fails on a DEF
+       with one Via1 of a remaining pin taken out (``make eco2-wiring-bad``);
+       sign-off ``routing`` and ``frozen``
+   * - R5-4
+     - medium
+     - A branch that starts on a pin meets the net's own via there, which
+       the scratch layout holds as a blockage, and the Metal3 stub that
+       bit 1's old net keeps lies over the D pin that the new net needs.
+     - A branch starts on the middle of the net's own Metal3 wire nearest to
+       the new pin, given to the router as a pin, and the metal of the vias
+       and patches at that wire's ends is freed while their cuts stay
+       blocked. The first runs showed both failures (a short at
+       ``eco1_net_220``'s driver, and a short between the stub and the new
+       net while the net's whole metal was freed), which this rule cured.
+     - router violations 0 in the scratch layout, the connectivity check,
+       the flow's extraction, sign-off ``routing`` and ``drc``
+   * - R5-5
+     - medium
+     - The timing check reported only the response registers, but four old
+       nets gain a load, and their paths reach 32 endpoints, the DROPPED
+       count among them.
+     - The check reports the worst path to each endpoint through every pin
+       of the 19 changed nets, in both modes at both corners, on 1.1 and
+       1.2.
+     - ``make eco2-timing``
+   * - R5-6
+     - medium
+     - The plan called the cluster choice "nearest" when it was a greedy
+       pick, left the driver legs and the select tree out of its wire length,
+       and relied on inverters that the next change might take.
+     - Those statements went with the 16-multiplexer plan. The plan as built
+       names each cluster, its distance and the gate that gives each 1.
+     - specification, Release 1.2
+   * - R5-7
+     - medium
+     - The bench must read REVISION as the first command after each reset,
+       behind a waiting coefficient read, behind a waiting STATUS response,
+       with the enable low, at neighbour addresses, and after writes and
+       look-alike payload words, and a read of 0x109 must not clear DROPPED.
+     - The ``revision`` run covers these cases.
+     - run ``revision`` (RTL, synthesized and routed netlists), with bad
+       inputs ``tests/cases/eco2_*.patch``
+   * - R5-8
+     - low
+     - ``eco1_net_5`` and ``eco1_net_100`` only gain a pin but are routed
+       again whole.
+     - Kept. Their wiring stays on Metal1 to Metal3, so routing them whole
+       changes no mask that the branch would not, and gives the router a free
+       way into their pins.
+     - sign-off ``frozen`` (layers)
+   * - R5-9
+     - low
+     - A branch from a load pin of ``eco1_net_44`` could break the antenna
+       ratio, with no diode among the spares.
+     - The branch starts beside the driver, on the Metal3 piece of its own
+       via stack.
+     - sign-off ``antenna``
+   * - R5-10
+     - low
+     - The interface's test that tells 1.0 from 1.1 said to repeat it when
+       OVERFLOW reads 0, which can give the same result.
+     - It now says to repeat it with the enable held high for longer.
+     - none (documentation)
+   * - R5-11
+     - low
+     - The wiring script is in Python, where the layout scripts are Tcl.
+     - Kept. It edits DEF text, as ``scripts/gds_nodate.py`` edits GDS,
+       and runs in the kit's Python. The layout steps themselves stay in Tcl.
+     - none

@@ -5,8 +5,44 @@ cwd_rx is handed to the chip as a hard block. These notes give what the top
 level needs to place it, connect it, time it and test it. The ports and
 their behaviour are in :doc:`interface`, and the reasons behind the
 floorplan are in :doc:`specification`. The figures come from the final
-layout of release 1.0 unless they are marked as release 1.1 (see
+layout of release 1.0 unless they are marked as release 1.1 or 1.2 (see
 :doc:`release_notes`).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only register REVISION (0x109) as a metal-only
+ECO on the routed layout of release 1.1. No cell was added, removed, moved
+or resized, and only Metal1, Via1, Metal2, Via2 and Metal3 changed. The top
+keeps its floorplan, its wiring to the block and its power feeds, and takes
+these views again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - abstract
+     - ``views/1.2/cwd_rx.lef``, equal byte for byte to 1.1's and 1.0's
+   * - timing models
+     - ``views/1.2/cwd_rx_*.lib``, new, because the response path behind
+       ``out_*`` changed
+   * - scan chains
+     - ``views/1.2/cwd_rx_scan.txt``, the same chains as 1.1
+   * - layout, netlist, parasitics
+     - rebuilt by ``make eco2-handoff`` in ``build/eco2/handoff``, with sizes
+       and SHA-256 in ``views/1.2/MANIFEST.txt``. The GDS is written without
+       a date.
+   * - constraints
+     - unchanged
+
+The change uses 8 of the 348 spare gates and flops: the NAND and NOR of
+cluster 21, the NAND of cluster 9, the buffer, multiplexer and NAND of
+cluster 20, and the inverter and multiplexer of cluster 19. 340 remain,
+and 54 of the 58 clusters are untouched. The table below gives, for each
+cluster of 1.2, the gates in use and the gates and flop left free.
+
+.. include:: spare_table_1.2.rst
 
 Release 1.1
 -----------
@@ -57,7 +93,8 @@ open. The flop's clock, reset and scan pins are tied too, so it is in no
 chain and clocks nothing. The spares are dont_touch in the block's
 database. The DEF and the netlist cannot carry that attribute, so a tool
 that reads them at the top must keep ``spare_*`` cells itself. The table
-gives each cluster's centre and the size of the square that holds its cells.
+gives each cluster's centre and the size of the square that holds its cells
+in release 1.1.
 
 .. include:: spare_table.rst
 

@@ -371,7 +371,8 @@ and 1.0 always returns 0 there:
    0x108, and raise ``out_ready``.
 3. STATUS.OVERFLOW reads 1, which shows that samples were dropped. 0x108 then
    reads a count above 0 on 1.1 and 0 on 1.0. If OVERFLOW reads 0, the enable
-   was not high for long enough, and the test has to be repeated.
+   was not high for long enough, and the test has to be repeated with the
+   enable held high for longer.
 
 The samples of that acquisition are lost, and on 1.1 the read of 0x108 clears
 the count, so the test belongs to bring-up and not to an acquisition in use.

@@ -39,3 +39,26 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 19
+
+# Hand-off views of release 1.2, each equal to the copy that make
+# eco2-handoff just wrote. The LEF is the same as 1.1's, since no cell moved
+# and no pin changed.
+[[rebuilt]]
+committed = "views/1.2/cwd_rx.lef"
+built = "build/eco2/handoff/cwd_rx.lef"
+
+[[rebuilt]]
+committed = "views/1.2/cwd_rx_*.lib"
+built = "build/eco2/handoff/cwd_rx_*.lib"
+
+[[rebuilt]]
+committed = "views/1.2/cwd_rx_*.sdc"
+built = "build/eco2/handoff/cwd_rx_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.2/cwd_rx_scan.txt"
+built = "build/eco2/handoff/cwd_rx_scan.txt"
+
+[[rebuilt]]
+committed = "views/1.2/MANIFEST.txt"
+built = "build/eco2/handoff/MANIFEST.txt"
