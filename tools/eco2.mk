@@ -151,3 +151,22 @@ signoff:
 	$(MAKE) --no-print-directory eco2-scan-sim
 	@tail -1 $(ECO2_DIR)/signoff.log | grep -q "SIGNOFF PASS"
 
+
+# The connectivity check has to fail on a layout in which a pin that stays on
+# a changed net has lost its via (the first Via1 of eco1_net_220).
+.PHONY: eco2-wiring-bad
+eco2-wiring-bad: $(ECO2_DIR)/spliced.def
+	awk '/^    - eco1_net_220 /{net=1} net && /Via1_/ && !done {done=1; sub(/ *NEW Metal1 \( [0-9]+ [0-9]+ \) Via1_[A-Z]+/, "")} /;$$/{net=0} {print}' \
+		$< > $(ECO2_DIR)/spliced_bad.def
+	@if $(PYTHON_EXE) flow/eco2_wiring.py check $(ECO2_DIR)/spliced_bad.def $(ECO2_DIR)/wiring.txt \
+		$(ECO2_DIR)/pins.txt $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ECO2_DIR)/wiring_bad.log; then \
+		echo "the connectivity check passed a net with a missing via"; exit 1; fi
+	grep "FAIL: eco1_net_220" $(ECO2_DIR)/wiring_bad.log
+
+# Spare-cell table of 1.2, with the cells that the change uses
+eco2-handoff: doc/spare_table_1.2.rst
+doc/spare_table_1.2.rst: $(ECO2_DIR)/final.def scripts/spare_table.tcl
+	FINAL_ODB=$(ECO2_RESULTS)/6_final.odb SPARE_TABLE=$@ SPARE_TABLE_TARGET=eco2-handoff \
+		$(LAYPNR) -exit scripts/spare_table.tcl > $(ECO2_DIR)/spare_table.log 2>&1 \
+		|| (grep FAIL $(ECO2_DIR)/spare_table.log; exit 1)
+	@grep "^spare table" $(ECO2_DIR)/spare_table.log
