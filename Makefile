@@ -42,7 +42,17 @@ help:
 	@echo "make eco-proof        proof of the dropped-sample count (eco-proof-bad: its bad input)"
 	@echo "make eco-handoff      hand-off views of 1.1 in build/eco/handoff (eco-views: views/1.1)"
 	@echo "make eco-frozen       the frozen table of the 1.1 sign-off from the removed cells"
-	@echo "make signoff          1.0, then 1.1 with its sign-off and our own checks, then 1.0's sign-off"
+	@echo "make signoff-1.1      release 1.1: 1.0 and the 1.1 change, its sign-off and our own checks"
+	@echo "make eco2-src         release 1.2 sources: the patches of 1.1 and 1.2 applied to a copy"
+	@echo "make eco2-apply | eco2-route | eco2   the 1.2 change on 1.1's routed database, metal only"
+	@echo "make eco2-wiring-bad  the wiring connectivity check on a layout with a via taken out"
+	@echo "make eco2-timing      slack through the changed nets on 1.1 and 1.2, build/eco2/timing.txt"
+	@echo "make eco2-bench | eco2-bench-verilator   every testbench run of 1.2"
+	@echo "make eco2-bench-bad   the new 1.2 runs on their bad inputs"
+	@echo "make eco2-saturation  DROPPED through 65,536 drops in one read (about half an hour)"
+	@echo "make eco2-handoff     hand-off views of 1.2 in build/eco2/handoff (eco2-views: views/1.2)"
+	@echo "make eco2-reports     worst paths and grid current of 1.2 in runs/"
+	@echo "make signoff          1.0 and 1.1 rebuilt and checked, then 1.2, its sign-off and our own checks"
 	@echo "make ci               the continuous-integration checks"
 
 # Early sign-off of the constraints on the placed design
@@ -71,13 +81,16 @@ model-check:
 	python3 model/test_model.py
 
 # Function checks of the sign-off: lock, design, bench, coverage, mutants,
-# for release 1.0 and for the patched sources of 1.1
-.PHONY: ci-function ci-function-eco ci-proof
+# for release 1.0 and for the patched sources of 1.1 and 1.2
+.PHONY: ci-function ci-function-eco ci-function-eco2 ci-proof
 ci-function:
 	signoff run signoff/cwd_rx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 
 ci-function-eco: eco-src
 	signoff run signoff/cwd_rx_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_eco
+
+ci-function-eco2: eco2-src
+	signoff run signoff/cwd_rx_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_eco2
 
 ci-proof:
 	$(MAKE) --no-print-directory eco-proof
@@ -85,18 +98,20 @@ ci-proof:
 
 # Continuous integration
 # Each step stops make when it fails, so the last line is reached only when
-# all eight have passed.
+# all ten have passed.
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-function-eco
+	$(MAKE) --no-print-directory ci-function-eco2
 	$(MAKE) --no-print-directory ci-proof
+	$(MAKE) --no-print-directory -j4 eco2-bench-bad
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-runs-bad
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # Proof of the dropped-sample count of release 1.1 on the patched output
 # stage: it saturates at 0xFFFF, adds exactly one for each drop, and a read

@@ -515,9 +515,13 @@ used timing estimates of its own from the 1.1 layout. It found 11 faults:
        behind a waiting coefficient read, behind a waiting STATUS response,
        with the enable low, at neighbour addresses, and after writes and
        look-alike payload words, and a read of 0x109 must not clear DROPPED.
-     - The ``revision`` run covers these cases.
-     - run ``revision`` (RTL, synthesized and routed netlists), with bad
-       inputs ``tests/cases/eco2_*.patch``
+     - The ``revision`` run covers these cases, but for the read of 0x109
+       that must not clear DROPPED. That one is in ``dropped``, which fills
+       the buffer anyway, since a second fill would cost about 6 s of the
+       bench's 40 s.
+     - runs ``revision`` and ``dropped`` (RTL, synthesized and routed
+       netlists), with the bad inputs ``tests/cases/eco2_revision_*.patch``,
+       ``eco2_response_reset.patch`` and ``eco2_command_priority.patch``
    * - R5-8
      - low
      - ``eco1_net_5`` and ``eco1_net_100`` only gain a pin but are routed

@@ -472,6 +472,9 @@ Collisions
        a marker of its own
    * - write to REVISION
      - ignored, REVISION still reads 0x0102 and no other register changes
+   * - core reset taking effect at or before the edge at which a read starts
+     - no response, and the read must be sent again; a read started earlier
+       is answered only if its response leaves before the reset takes effect
    * - engine and command access the coefficient bank in one cycle
      - the engine goes first; the command waits for a cycle without an engine
        access, frozen cycles included

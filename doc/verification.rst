@@ -99,7 +99,7 @@ Runs and checks
 The testbench of release 1.0 has nine runs, about 20 s together in
 Verilator against the sign-off's limit of 40 s. Release 1.1 adds the run
 ``dropped`` (1.14 million core cycles) in ``eco/tb.patch``, which brings the
-ten runs to about 34 s. Release 1.2 adds the run ``revision`` (9,600 core
+ten runs to about 34 s. Release 1.2 adds the run ``revision`` (16,100 core
 cycles) in ``eco/tb2.patch``, lengthens ``dropped`` to 1.41 million core
 cycles and tightens the paused boundary of ``config``. ``make bench`` runs
 them in the simulator and ``make bench-verilator`` in Verilator, both from
@@ -169,11 +169,25 @@ all ones), and uses them for coverage and mutants.
        exactly in one read that is decoded with the enable low, followed by
        a read that finds the count cleared
    * - ``revision`` (release 1.2)
-     - REVISION reads 0x0102 after reset, in the first cycle after a core
-       reset and after a fabric reset, right behind coefficient reads with
-       the engine running and with the enable low, and after three writes
-       to 0x109, which must leave every other register unchanged, the 256
-       coefficient words included
+     - REVISION reads 0x0102 as the first command after a core reset and
+       after a fabric reset, behind a STATUS response held on the output,
+       behind coefficient reads that wait for the engine and between reads
+       of its neighbour addresses. Writes to 0x109 and payload words that
+       look like 0x109 get no response, change no register and give no
+       marker. A core reset that takes effect at or before the edge at
+       which a read of 0x109 starts must cancel the read
+
+The ``revision`` run compares whole response words, address field
+included, and keeps the enable low until its last part. For the reset, we
+take the read's start edge as the fifth core edge after the fabric edge
+that takes its header and move the reset from one edge before it to five
+edges after it. Up to the start edge no response may leave, and a later
+response that leaves ahead of the reset must be exact. A COEF read that
+waits for the bank shows as a longer gap between responses than with the
+enable low (three of 47 gaps, by up to 6 cycles), and the run fails if none
+waits. The read of REVISION that must leave DROPPED alone sits in
+``dropped``, right before its read of 128 drops, because filling the buffer
+in ``revision`` would cost about 6 s of the 40 s budget.
 
 Our own checks outside the sign-off command, and the bad input that each
 was seen to fail on:
@@ -251,6 +265,18 @@ was seen to fail on:
        boundary even when the boundary is armed
        (``tests/cases/eco2_paused_boundary.patch``), and ``revision`` on the
        sources of 1.1, which read 0 at 0x109
+   * - the REVISION checks of ``revision`` and ``dropped`` (release 1.2)
+     - ``make eco2-bench-verilator``
+     - ``make -j2 eco2-bench-bad``: ``revision`` on REVISION at 0x0103
+       (``eco2_revision_value.patch``), on a decode that lets 0x10B read
+       0x0102 (``eco2_revision_decode.patch``), on a write to 0x109 that
+       gives a marker (``eco2_revision_marker.patch``), on a payload word
+       that starts a read (``eco2_revision_payload.patch``), on a response
+       kept through a core reset (``eco2_response_reset.patch``) and on
+       command accesses that go ahead of the engine at the coefficient bank
+       (``eco2_command_priority.patch``), and ``dropped`` on a read of 0x109
+       that clears DROPPED (``eco2_revision_clears.patch``), all in
+       ``tests/cases/``
    * - release 1.0 rebuilds exactly
      - ``make base-check``
      - ``make base-check-bad`` (the final DEF of release 1.1)
