@@ -52,6 +52,7 @@ help:
 	@echo "make eco2-saturation  DROPPED through 65,536 drops in one read (about half an hour)"
 	@echo "make eco2-handoff     hand-off views of 1.2 in build/eco2/handoff (eco2-views: views/1.2)"
 	@echo "make eco2-reports     worst paths and grid current of 1.2 in runs/"
+	@echo "make eco2-image       doc/images/eco2_change.png, the new nets of 1.2"
 	@echo "make signoff          1.0 and 1.1 rebuilt and checked, then 1.2, its sign-off and our own checks"
 	@echo "make ci               the continuous-integration checks"
 
@@ -59,6 +60,14 @@ help:
 .PHONY: early
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/cwd_rx.toml --early $<
+
+# Picture of the release 1.2 change, which runs in the GUI build because
+# selection needs it
+.PHONY: eco2-image
+eco2-image: doc/images/eco2_change.png
+doc/images/eco2_change.png: build/eco2/final.def scripts/eco2_image.tcl
+	FINAL_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -gui scripts/eco2_image.tcl > build/eco2/image.log 2>&1
+	@test -s $@
 
 # Picture
 .PHONY: placed-image
