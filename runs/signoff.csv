@@ -27,3 +27,17 @@ cwd_rx-eco1,setup_slack_ns,0.61214
 cwd_rx-eco1,synth_cells,37389
 cwd_rx-eco1,timed_endpoints,39811
 cwd_rx-eco1,wire_length_um,1.64017e+06
+cwd_rx-eco2,bench_cycles_per_sample,2048
+cwd_rx-eco2,cell_area_um2,708899
+cwd_rx-eco2,core_area_um2,1.65256e+06
+cwd_rx-eco2,die_area_um2,1.71494e+06
+cwd_rx-eco2,excepted_endpoints,11426
+cwd_rx-eco2,exceptions,19
+cwd_rx-eco2,hold_slack_ns,0.065377
+cwd_rx-eco2,max_delays_ns,22
+cwd_rx-eco2,period_ns,7
+cwd_rx-eco2,power_mw,42.5583
+cwd_rx-eco2,setup_slack_ns,0.345333
+cwd_rx-eco2,synth_cells,37171
+cwd_rx-eco2,timed_endpoints,39811
+cwd_rx-eco2,wire_length_um,1.64161e+06
