@@ -375,12 +375,14 @@ once measured 40.1 s, so 128 drops is as far as the 40 s budget goes.
 The saturation run (``make eco2-saturation``, test ``saturation`` with seed
 12) fills the buffer and then holds the uplink through 65,536 drops, one
 more than 0xFFFF, before a read decoded with the enable low. That read must
-return 0xFFFF, and the read behind it 0. On the sources of release 1.2 it
-took 134,746,279 core cycles and 1,672 s in Verilator, and printed::
+return 0xFFFF, and the read behind it 0. It was run once for release 1.2,
+on the sources of commit 990c940, and took 134,746,279 core cycles and
+1,714 s in Verilator. It printed::
 
    saturation: 65536 drops in one read, 134746279 core cycles
    saturation: 0 samples, 5 responses, 5 words on the output, 0 errors
    BENCH PASS
+   saturation: BENCH PASS, 0 errors, exit 0, 1714 s
 
 On ``tests/cases/eco2_saturation.patch`` it failed with ``read 108:
 expected ffff, seen fffe``, and on ``eco/proof/wrap.patch``, a count
