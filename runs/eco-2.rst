@@ -149,3 +149,18 @@ extra load on ``eco1_net_44``, whose driver is a single-strength NOR4 on
 1.1's read decode, slows that decode. The worst of these paths keeps
 +0.345 ns, so no repair was needed. The block's worst setup slack falls
 from +0.612 ns (a half-band path in 1.1) to +0.345 ns.
+
+Worst paths and grid current of 1.2
+-----------------------------------
+
+``make eco2-reports`` reran the worst-path excerpt and the grid current
+report of 1.0 on the 1.2 layout, in the build of run signoff-6
+(``runs/worst-paths-1.2.txt``, ``runs/grid-current-1.2.txt``). The worst
+setup path at the slow corner is now the new path from ``word_data[6]``
+into ``resp_data[1]`` (+0.345 ns), ahead of the path into ``resp_data[8]``
+(+0.533 ns) and a DROPPED count path (+0.600 ns). The half-band engine
+still holds 54 of the 100 worst endpoints, from +0.760 ns. Hold is
+unchanged, with +0.153 ns at the output buffer's SRAM inputs at the slow
+corner. The grid current, at the workload's 42.56 mW, peaks on a Metal1
+rail at 0.199 of its limit, and every via stack stays under 0.025 of its
+limit, as in 1.0.
