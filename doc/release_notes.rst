@@ -1,6 +1,154 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only register REVISION (0x109), which reads
+0x0102, the major release 1 and the minor release 2 (:doc:`interface`). It
+is made as a metal-only ECO on the routed layout of release 1.1
+(:doc:`specification`, Release 1.2). It is the layout of commit 990c940.
+``make signoff`` rebuilt 1.0 and 1.1 from a clean checkout of that commit,
+found both equal to their released final DEFs, applied the change, and the
+sign-off command ended in SIGNOFF PASS on 1.2 with its figures recorded,
+its frozen table and its goals (run signoff-6). A run with ``--release`` on
+the 1.2 build ended in SIGNOFF PASS with nothing open (run release-3).
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL patch adds REVISION to the read multiplexer of the command
+  decoder. Nothing else in the function changes.
+- The layout change uses 8 spare cells of 1.1: two multiplexers in front of
+  ``resp_data[1]`` and ``resp_data[8]``, an inverter and a NAND that turn
+  the clusters' tie-low into the two 1 bits, and two NANDs, a NOR and a
+  buffer for the select. It adds, removes, moves and resizes no cell, and
+  it rewires 19 nets. The masks that changed are Metal1, Via1, Metal2, Via2
+  and Metal3. Via3 and everything above it are unchanged, as the sign-off's
+  frozen check found (``runs/eco-2.rst``).
+- The 14 bits that read 0 take 0 from 1.1's read multiplexer. A later value
+  that sets one of them needs one more spare multiplexer.
+- The testbench has the run ``revision``, a longer ``dropped`` run with a
+  read taken with the enable low, a ``config`` run that accepts only the
+  paused boundary the interface gives, and a reset start that makes runs
+  from a random start state real tests. A saturation run
+  (``make eco2-saturation``) reaches 0xFFFF and one drop more outside the
+  sign-off bench.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the specification
+     - Release 1.2
+     - Run
+   * - core clock 142.86 MHz at the slow corner, with OCV
+     - +0.345 ns worst setup slack in func at 7.0 ns, on the new path into
+       ``resp_data[1]``
+     - signoff-6
+   * - hold at the fast corner, 50 ps uncertainty
+     - +0.065 ns in func, +0.073 ns in shift
+     - signoff-6
+   * - scan shift 25 MHz
+     - +5.028 ns worst setup slack at the slow corner
+     - signoff-6
+   * - the base layers of 1.1, Via3 and above held, and the goals of the
+       change
+     - 0 cells added, removed, moved or resized, 19 nets rerouted, all
+       within their goals
+     - signoff-6
+   * - static IR drop within 3% per rail
+     - 0.055% (0.66 mV) at the workload's 42.6 mW
+     - signoff-6
+   * - die area at most 1,725,000 um2
+     - 1,714,940 um2, as 1.0 and 1.1
+     - signoff-6
+   * - DRC and LVS without waiver
+     - 0 markers, LVS clean
+     - signoff-6
+
+Closed in this release
+~~~~~~~~~~~~~~~~~~~~~~
+
+- REVISION, with its run and the eight review cases of R5-7.
+- Mutants of the DROPPED count: bits 4 to 7 stuck at 0 are now killed by
+  the ``dropped`` run, and the saturation run reaches 0xFFFF. Bits 8 to 15,
+  the saturation constant and a missing saturation still rest on the proof
+  and on that run (:doc:`verification`).
+- No run read DROPPED with the enable low. ``dropped`` now does.
+- The ``resets`` failure from a random start state was a simulation
+  artifact: the resets were low from time zero, so no asynchronous clear
+  ran until each flop's first clock edge. The testbench now gives the
+  clears a real edge, and every run passes from random starts.
+- The interface's paused-boundary rule for writes now states the RTL's
+  behaviour, and ``config`` accepts only that boundary.
+- The worst-path excerpt and the grid current report were rerun on 1.2
+  (``runs/worst-paths-1.2.txt``, ``runs/grid-current-1.2.txt``).
+- The ECO's timing check reads the sign-off's kind of extraction and agreed
+  with the sign-off to within 1 ps on the changed path, where 1.1's flow
+  read the new logic 130 ps better.
+
+Open
+~~~~
+
+The open items of the README stand. None of them is a miss of the
+sign-off, and ``signoff/pending`` is empty.
+
+Views
+~~~~~
+
+The views of 1.2 are committed in ``views/1.2/``. The abstract is equal to
+1.1's byte for byte, since no cell moved and no pin changed. The rest are
+rebuilt from the committed sources by ``make eco2-handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size (bytes)
+     - SHA-256
+   * - ``cwd_rx.gds``
+     - 48,906,608
+     - ``bba672ec3aee7f64f8d04e0cb42f5d41b3c4eb52c249ed0ecf16f1200d576281``
+   * - ``cwd_rx.v``
+     - 7,572,405
+     - ``934ba3e5ce126eb076eaf00a66ac8e4438f72254e5f0a32a20ee743f0e3d8075``
+   * - ``cwd_rx_slow.spef``
+     - 42,912,963
+     - ``d326c0f0fbf8344baba4f1d04dce07a17d32db85f5901947052da24602aadb5e``
+   * - ``cwd_rx_typ.spef``
+     - 42,912,960
+     - ``7622ac127dcfa986f394e2852f88dbc4258167599cbfee39b7a7ae166fbc18d0``
+   * - ``cwd_rx_fast.spef``
+     - 42,912,963
+     - ``4f75bd741df6835525fdb6b63aa89baad1b7452311235dd21e35f601a6040334``
+
+Rebuilding
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+     - Time on 8 cores
+   * - ``make signoff``
+     - 1.0 and 1.1 from a clean checkout, each checked against its released
+       DEF, then the 1.2 change, its views, its sign-off, the timing check
+       and our own checks
+     - 38 minutes (run signoff-6)
+   * - ``make eco2``
+     - the change on a built 1.1, to the GDS
+     - under a minute
+   * - ``make eco2-handoff``
+     - the views of 1.2 in ``build/eco2/handoff/``
+     - about 2 minutes once the layout exists
+   * - ``signoff run signoff/cwd_rx_eco2.toml --release``
+     - the release bars on the built 1.2
+     - 16 minutes (run release-3)
+
 Release 1.1
 -----------
 
@@ -125,9 +273,9 @@ Rebuilding
    * - Command
      - What it does
      - Time on 8 cores
-   * - ``make signoff``
+   * - ``make signoff`` at ceb38df, ``make signoff-1.1`` on later commits
      - 1.0 from a clean checkout, the change, the views and the sign-off of
-       1.1 with our own checks, then ``make signoff-1.0``
+       1.1 with our own checks (at ceb38df also ``make signoff-1.0``)
      - 75 minutes (run signoff-5)
    * - ``make eco``
      - the change on a built 1.0, to the GDS
