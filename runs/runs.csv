@@ -31,3 +31,4 @@ release-2,release 1.1,0.612,0.0,0.065,0,0,708899,57.5,signoff --release on the b
 eco-2,eco change,0.345,0.0,0.065,0,0,708899,57.5,metal-only change on 1.1: 8 spare cells rewired; 19 nets routed on Metal2 and Metal3 in a scratch layout with held shapes as blockages; 0 router violations; timing check through the changed nets equal to the sign-off on the worst path
 signoff-6,sign-off 1.2,0.345,0.0,0.065,0,0,708899,57.5,make signoff --record from a clean checkout of 990c940; 1.0 and 1.1 DEFs equal to the released ones; cwd_rx-eco2 SIGNOFF PASS with base layers and Via3 to TopMetal2 frozen and goals met; views and GDS rebuilt equal; own checks and scan simulation pass
 release-3,release 1.2,0.345,0.0,0.065,0,0,708899,57.5,signoff --release on the build of signoff-6 (clean clone of 990c940); cwd_rx-eco2 SIGNOFF PASS with nothing open; record check passed
+signoff-7,sign-off 1.1,0.612,0.0,0.065,0,0,708899,57.5,make signoff-1.1 on the build of signoff-6 (clone of 990c940); 1.0 and 1.1 DEFs equal to the released ones; cwd_rx-eco1 SIGNOFF PASS with record check against signoff-5; own checks and scan simulation pass
