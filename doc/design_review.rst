@@ -549,3 +549,110 @@ used timing estimates of its own from the 1.1 layout. It found 11 faults:
      - Kept. It edits DEF text, as ``scripts/gds_nodate.py`` edits GDS,
        and runs in the kit's Python. The layout steps themselves stay in Tcl.
      - none
+
+Review of the release 2.0 power plan
+------------------------------------
+
+The plan for release 2.0 (clock gating of each register group at its own
+load rate, REVISION from tie cells, a new layout with 1.2's outline and pins)
+was reviewed before any RTL change, from the requirements, the interface and
+the plan alone (the specification's Release 2.0 section with the Freeze,
+Configuration apply, Clock tree and Test sections it builds on). It found 9
+faults: 4 high, 3 medium and 2 low. The plan above is the fixed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R6-1
+     - high
+     - The NCO's active and tag configuration loads at once before the first
+       accepted bit after a core reset, with the registered enable at 0. A
+       gate whose enable is the load condition ANDed with the freeze stays
+       closed then, so a write decoded a few cycles before bit 0 misses frame
+       0 and the phase of every later bit is wrong.
+     - No gate ANDs the freeze in separately. Each enable is the OR of the
+       registers' own load conditions, which hold ``dp_en`` where the RTL
+       has it. The NCO has two gates: staged configuration and bus copies,
+       and the running configuration with its tag.
+     - the gate assertions in every bench run; runs ``config`` and
+       ``resets`` (writes before the first accepted bit)
+   * - R6-2
+     - high
+     - A coefficient read of the half-band engine must be held through a
+       freeze while the command side uses the bank. A frozen sequencer gate
+       would stop the hold register and its flag on that edge, and the engine
+       would multiply by the command's word.
+     - The same rule as R6-1: the gate opens on every load condition of its
+       registers, including the hold of a read in flight, so no register of
+       the group is stopped on an edge where it loads.
+     - gate assertions; run ``workload`` (stalls with coefficient reads and
+       writes during acquisition)
+   * - R6-3
+     - high
+     - The plan read the gated registers as balanced in one place and as
+       0.2 ns late in another. Unbalanced, insertion, skew and the port
+       spread go over their bounds; balanced, a gate's clock pin leads its
+       registers by 0.55 to 0.65 ns, not 0.3 to 0.5 ns.
+     - The tree balances each gated branch with the gate's delay against the
+       free registers. Enables are budgeted with a 0.65 ns lead, and
+       insertion, skew and spread are reported over every register.
+     - clock tree report of the flow; sign-off ``timing`` (clock gating
+       checks, port skew) at both corners
+   * - R6-4
+     - medium
+     - The output stage's gates opened on a word taken at the port, which
+       starts at ``out_ready`` with its 3.15 ns input delay, leaving about
+       2.8 ns to the gate's enable pin.
+     - The output gates open on registered supersets (``out_valid`` high, a
+       response pending), so ``out_ready`` still reaches only D pins.
+     - sign-off ``timing`` (port budget of ``out_ready``, clock gating
+       checks)
+   * - R6-5
+     - medium
+     - The enable column missed loads that the interface requires: a dropped
+       sample (DROPPED and OVERFLOW), the DROPPED clear at its read, the
+       OVERFLOW clear by a STATUS write and an INC_LO write.
+     - Enables are the OR of the RTL's own load conditions, written once and
+       used for both the gate and its assertion. The table lists them.
+     - gate assertions; runs ``overflow``, ``dropped`` and ``config``
+   * - R6-6
+     - high
+     - The floor with every group gated was given as 25 mW, leaving out the
+       registers that are gated already and the static registers that stay.
+       With them it is about 27 mW, and steps 2 and 3 at their most still
+       leave it above 21.0 mW (half of 42.56 mW is 21.28 mW).
+     - The plan states the corrected floor and that the goal is expected to
+       be missed. The goal stays at 21.0 mW, and the miss is listed with its
+       best figure and cause after the attempts.
+     - sign-off ``power`` of the routed 2.0 layout; ``runs/power-1.rst``
+   * - R6-7
+     - low
+     - The register counts (1,585, 1,686, 1,831) and the per-register power
+       did not reconcile, and the half-band gate opens on every busy cycle,
+       not at its value change rate.
+     - One table of counts and rates from run signoff-6, and the expected
+       figure raised to about 32 mW.
+     - ``runs/power-1.rst`` (per-group table before and after)
+   * - R6-8
+     - medium
+     - The plan said chains and shift timing stay those of 1.2, but 2.0 is a
+       new layout whose chains are stitched again by location, and the gates'
+       delay sits in the shift clock path of the gated registers.
+     - Chains are stitched and shift timing is checked again for 2.0.
+     - sign-off ``timing`` in ``shift`` at the fast corner; the scan shift
+       simulation on the routed 2.0 netlist
+   * - R6-9
+     - low
+     - ``release2/rtl`` is a full copy of the 1.2 RTL rather than patches, the
+       bench patch adds no directed test for R6-1 to R6-5, and the interface
+       has no 2.0 REVISION value.
+     - Kept as a full copy: 2.0 is a new base release with its own layout,
+       and 1.x stays frozen, so no fix is made twice. The testbench is
+       locked, so the gate assertions, which run in every bench run, stand
+       in for directed tests. The interface gives the 2.0 value.
+     - gate assertions; run ``revision``; the interface's REVISION entry

@@ -339,8 +339,8 @@ them are ignored, as are writes to read-only registers.
    * - 0x109
      - REVISION
      - read
-     - 0x0102
-     - ``[15:8]`` major and ``[7:0]`` minor release number (release 1.2)
+     - 0x0200
+     - ``[15:8]`` major and ``[7:0]`` minor release number (release 1.2 on)
    * - 0x200 to 0x21F
      - STEER
      - read/write
@@ -353,10 +353,11 @@ STEER), not the value in use. Fields outside those listed read 0.
 K_MIN and K_MAX values above 16 are taken as 16. If K_MIN is above K_MAX, K_MAX
 is taken as K_MIN. DC_CFG reads back what was written.
 
-Release number (release 1.2). REVISION reads 0x0102, the major release
-number 1 in ``[15:8]`` and the minor release number 2 in ``[7:0]``. It reads
-the same after either reset, with the enable low and behind any other access.
-A write to it is ignored and changes no other register.
+Release number (release 1.2 on). REVISION reads the major release number in
+``[15:8]`` and the minor release number in ``[7:0]``: 0x0200 in release 2.0
+and 0x0102 in release 1.2. It reads the same after either reset, with the
+enable low and behind any other access. A write to it is ignored and changes
+no other register.
 
 Releases 1.0 and 1.1 have no REVISION register and read 0 at 0x109, as at any
 unlisted address, so a read of 0 there means release 1.0 or 1.1. The two can
@@ -471,7 +472,8 @@ Collisions
        that takes bit 2048m - 1, and otherwise at the following boundary with
        a marker of its own
    * - write to REVISION
-     - ignored, REVISION still reads 0x0102 and no other register changes
+     - ignored, REVISION still reads its release's value and no other
+       register changes
    * - core reset taking effect at or before the edge at which a read starts
      - no response, and the read must be sent again; a read started earlier
        is answered only if its response leaves before the reset takes effect

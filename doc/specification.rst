@@ -908,3 +908,269 @@ does and scales to the sign-off's corners. It reports the slack at every
 endpoint in the fan-out of the 19 changed nets, in both modes at the slow
 and fast corners, on 1.1 and on 1.2. Only spare cells and rewiring could
 repair timing here, so a miss would be reported with its paths.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the whole block, pin-compatible with 1.2: the
+die, core, pins and pin order are 1.2's, so the top can take 2.0 in its
+place. It halves the workload power by clock gating each register group at
+its own load rate, and REVISION reads 0x0200 from tie cells that a later
+metal-only change can rewire. The function is 1.2's. The sources are
+``release2/rtl``, a full copy of the 1.2 RTL with the changes below, and the
+testbench is 1.2's with one patch (``release2/tb.patch``) that changes only
+the expected REVISION value. 1.0, 1.1 and 1.2 keep their sources and still
+rebuild to their released final DEFs.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off measures 42.56 mW on the workload in 1.2 (run signoff-6, typical
+corner, activity from the routed netlist). The registers take 23.18 mW of it,
+the clock tree 9.48 mW, the combinational logic 8.94 mW and the SRAMs
+0.95 mW. ``runs/power-1.rst`` breaks this down by unit. The figure that
+decides the plan is the clock pin: a register clocked every cycle whose value
+does not change still costs about 5.3 uW, and 1,831 registers do exactly
+that.
+
+.. list-table:: Registers of 1.2 by clock rate on the workload (signoff-6)
+   :header-rows: 1
+
+   * - Clock rate
+     - Registers
+     - Value changes
+     - Power
+   * - every cycle, value changes
+     - 56
+     - often
+     - 0.51 mW
+   * - every enabled cycle (0.84), value changes
+     - 1,316
+     - 25 to 47% of cycles
+     - 11.68 mW
+   * - every cycle or enabled cycle, value static
+     - 1,831
+     - under 1% of cycles
+     - 9.66 mW
+   * - already gated (0.3 and below)
+     - 2,438
+     - with their loads
+     - 1.35 mW
+
+The first two rows are the lane port and product registers, the adder trees,
+the CIC integrators, the NCO phase and its broadcast copies, and the enable
+and reset registers. They load every enabled cycle, so no gate can save their
+clock. The third row is the plan's target.
+
+Load rates
+~~~~~~~~~~
+
+The groups below run at the full clock in 1.2 but load far less often. The
+rates are counted on the workload (run signoff-6) as changes of the register
+value per core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Loads on
+     - Load rate
+   * - lane steering (shadow and active), 32 lanes
+     - 512
+     - a steering write to the lane, and a frame boundary that applies one
+     - under 0.01%
+   * - command configuration (increment, set, bounds)
+     - 71
+     - a configuration write
+     - under 0.01%
+   * - command steering table and steering bus value
+     - 269
+     - a steering write
+     - under 0.01%
+   * - command decoder, coefficient request and response
+     - 77
+     - a command word, a coefficient access or a response
+     - 0.1 to 1.3%
+   * - NCO staged, active and tag configuration, steering bus
+     - 163
+     - a write, a frame boundary or a segment end
+     - under 0.3%
+   * - output stage queue, hold, read and counters
+     - 438
+     - a sample, a response or a word taken at the port
+     - under 0.1%
+   * - half-band sequencer and its write pointers
+     - 125
+     - a busy cycle of the engine
+     - 2.5%
+   * - coefficient port, command side
+     - 31
+     - a command access of the coefficient bank
+     - 0.3%
+
+Together these are 1,686 registers, which cost 8.96 mW in their clock pins
+alone. The other 145 static registers of the table above are the output port
+registers, synchronizers, one-cycle pulses and the FIFO's core side, which
+stay as they are. The output port registers (``out_data``, ``out_tag`` and
+``out_valid``, 50 registers) also load rarely but stay on the free clock. They
+are port registers, whose arrival must stay within 300 ps of the mean, and a
+gate would put them about 0.2 ns later than the rest.
+
+Gating plan
+~~~~~~~~~~~
+
+Every new gate is a ``cwd_clock_gate`` (sg13g2_slgcp_1), like the freeze
+gates of 1.2. Its enable is the OR of the load conditions of the registers it
+clocks, exactly as the RTL writes them, and the registers keep those
+conditions. The freeze is not ANDed in separately: where a load condition
+holds ``dp_en``, the gate closes in a freeze through it, and where a register
+loads with the enable low (the configuration that loads at once before the
+first accepted bit, or an SRAM read held through a freeze), the gate opens
+for it. A closed gate therefore only holds registers that would have held
+anyway, and an assertion beside each gate checks that no register of its
+group would load while its gate is closed. A register that clears itself (a
+one-cycle pulse) has its own value in the enable. No enable starts at an
+input port: the output stage opens on its registered ``out_valid`` and
+pending flags, so ``out_ready`` still reaches only D pins. The test enable of
+every gate is ``scan_en``, so every gate passes the clock in scan shift. The
+chains are stitched again by location in the new layout, as in 1.0, and shift
+timing is checked again. Like the existing gates, each enable is ORed with the
+inverted reset, so a gate is open while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enable
+     - Freeze
+   * - one per lane, ``g_lane[n].u_lane``
+     - the lane's shadow and active steering (16)
+     - a steering write to this lane, or the apply pulse
+     - no
+   * - command configuration
+     - increment, set, bounds and their written copies (71)
+     - a write commit to a configuration register
+     - no
+   * - command steering table
+     - the 32 table entries and the steering bus value (269)
+     - a write commit to a steering register
+     - no
+   * - command decoder and response
+     - header state, packet address, high byte, coefficient request and
+       response registers (77)
+     - a word taken from the FIFO, a clear, a pending coefficient access, a
+       read start or a pending response
+     - no
+   * - NCO staged configuration and steering bus
+     - staged configuration and the steering bus copies
+     - a delayed write, or a valid steering word on the bus or one cycle
+       after it
+     - no
+   * - NCO active and tag configuration
+     - increment, set, bounds and flags of the running frame and its tag
+     - a frame boundary, a segment end, or any edge before the first accepted
+       bit after reset
+     - through its conditions
+   * - output stage, three gates
+     - the prefetch queue and its counters, the hold register, the read
+       register and the response register (438)
+     - a sample from the DC canceller (written or dropped), a read or queue
+       move, ``out_valid`` high, a response offered or taken, a DROPPED
+       read or an OVERFLOW clear
+     - no
+   * - half-band sequencer
+     - issue, fetch, access, pre-add, product, sum and result control and
+       the write pointers (125)
+     - the engine busy, a stage input pending, or any control stage valid
+     - through its conditions
+   * - coefficient port, command side
+     - command address, data and handshake registers (31)
+     - a coefficient request or a command access in flight
+     - no
+
+That is about 46 new gates. The exact enables and the registers behind each
+gate are listed in the table of the RTL change below. Each is placed at the middle of its registers
+before the tree is built, as the existing gates are, so its branch of the
+tree starts among them. The lanes' gates sit in the lane rows along the south
+edge, the command, output and coefficient-port gates in the band below the
+output buffer, and the half-band and NCO gates next to their units. The tree
+is built from the trunk to the free registers and to the gates' clock pins,
+and from each gate to its registers.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The gates take up to 8.96 mW of clock pin power off the registers above, less
+what each gate's open cycles cost (the half-band gate is open on every busy
+cycle of the engine, about a tenth of the time). The tree below them stops
+too, about a fifth of the 9.48 mW of the tree, and each new gate costs about
+4 uW. That gives about 32 mW, not 21.
+
+The floor with every group gated at its own rate is the power of what must
+run every enabled cycle, and of what is gated already: 12.2 mW of registers
+(the 1,372 in the first two rows of the table above), 1.35 mW of registers
+gated already, about 0.8 mW of the static registers that stay, about 8.5 mW
+of combinational logic, which is nearly all in the lanes, the adder trees and
+the CIC integrators, about 3.5 mW of clock tree for those registers and the
+gates, and 0.95 mW of SRAMs. That is about 27 mW, above the goal of 21.0 mW
+(half of 1.2's 42.56 mW is 21.28 mW). The goal stays as the release's goal,
+and further steps go after that floor:
+
+#. Clock gating of the groups above (the change of this release).
+#. A lighter clock tree: with a quarter of the registers left on free
+   branches, the tree can use smaller buffers and wider clusters. Judged at
+   the clock tree stage with our own power estimate.
+#. Fewer registers that load every cycle: the lanes register the 18-bit
+   product, where the table address and the bit would take 9 flops, at most
+   2.6 mW. Judged the same way, and only taken if timing holds.
+
+Even with steps 2 and 3 at their most, the floor stays above 21 mW, so the
+release is expected to miss the goal. The combinational power of the lanes
+and the adder trees, 8.5 mW, is the part that no gating reaches. Each step is
+judged before routing, and the best is routed. The miss then stands in
+``signoff/pending`` with its best figure and cause.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances each gated branch, the gate's own delay included,
+against the free registers, so the gated registers arrive with the rest and
+the gate's clock pin sits earlier by the gate and the levels below it. Below
+a gate of more than 64 registers that is two buffer levels at the fanout
+limit of 8, about 0.55 to 0.65 ns at the slow corner. The enables are
+budgeted with a lead of 0.65 ns, which leaves about 5.5 ns after clock to
+output, the latch setup and the uncertainty. Every enable is built from
+registered signals through a few gates, and the write commits of the command
+decoder are registered. The flow times the gates' enable pins as clock gating
+checks in both modes. Insertion delay, skew and the port register spread are
+reported over every register, gated ones included, against the margins of the
+clock tree section, and hold on paths between free and gated registers is
+repaired at the fast corner as for the existing gates.
+
+REVISION
+~~~~~~~~
+
+REVISION (0x109) reads 0x0200, major release 2 and minor release 0. Each of
+its 16 bits comes from its own tie cell (``cwd_tie``, around the kit's
+sg13g2_tiehi or sg13g2_tielo), which synthesis keeps, and the read
+multiplexer takes the bit from the tie's net. Each tie is placed beside the
+response register of its bit, ``u_command.resp_data[n]``, with a spare tie of
+the other value beside it, so a later metal-only change can set any bit by
+moving one connection.
+
+Spare cells
+~~~~~~~~~~~
+
+The new layout seeds the same spare clusters as 1.1: one every 150 um in both
+directions, none within 20 um of an SRAM, with the cell mix of the table in
+the 1.1 section. They are created after global placement and set dont_touch.
+
+Sign-off
+~~~~~~~~
+
+The release has its own sign-off configuration, ``cwd_rx-2``, with the same
+locked limits. Its ``[frozen]`` table starts from 1.2's final DEF and keeps
+ports, pins, pin order and outline. Its goal is ``power_mw`` at most 21.0,
+half of 1.2's figure, rounded down.
