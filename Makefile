@@ -4,6 +4,7 @@
 
 .DEFAULT_GOAL := help
 include $(sort $(wildcard tools/*.mk))
+include mk/power.mk
 
 .PHONY: help
 help:
@@ -54,6 +55,9 @@ help:
 	@echo "make eco2-reports     worst paths and grid current of 1.2 in runs/"
 	@echo "make eco2-image       doc/images/eco2_change.png, the new nets of 1.2"
 	@echo "make signoff          1.0 and 1.1 rebuilt and checked, then 1.2, its sign-off and our own checks"
+	@echo "make power-breakdown  power of a signed-off layout by class and unit (POWER_SIGNOFF, POWER_NETLIST)"
+	@echo "make load-rates       clock and load rate of every register group on the workload"
+	@echo "make power-breakdown-bad  the breakdown on an instance table cut short"
 	@echo "make ci               the continuous-integration checks"
 
 # Early sign-off of the constraints on the placed design
