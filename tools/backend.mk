@@ -87,7 +87,7 @@ $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds &: $(ROUTE_DIR)/eco.txt
 	$(call run_stage,do-finish,finish)
 	$(call run_stage,do-gds,gds)
 	cp $(STAGE_RESULTS)/6_final.def $(ROUTE_DIR)/final.def
-	cp $(STAGE_RESULTS)/6_final.gds $(ROUTE_DIR)/final.gds
+	$(FINAL_GDS_COPY) $(STAGE_RESULTS)/6_final.gds $(ROUTE_DIR)/final.gds
 
 # Final timing with extracted parasitics, both corners, each mode
 .PHONY: final-timing

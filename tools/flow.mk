@@ -8,11 +8,22 @@ GATESYN := gatesyn
 LAYPNR := $(shell command -v laypnr)
 EQCHECK := eqcheck
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+# Sources, scripts and settings that release 2.0 gives on the command line
+# of a second make (tools/release2.mk). gatesyn runs the first script, which
+# may source the others. The final GDS is copied in tools/backend.mk.
+SYNTHESIS_SCRIPTS := tools/synth.tcl
+LAYOUT_CONFIG := flow/config.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/tracks.tcl flow/layers.tcl flow/scan_cells.tcl \
+	flow/scan_replace.tcl flow/pins.tcl flow/pins_afe.txt flow/pins_uplink.txt flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl
+FINAL_GDS_COPY := cp
+
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/cwd_rx/base
 ORFS_LOGS := $(FLOW_DIR)/orfs/logs/ihp-sg13g2/cwd_rx/base
 ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/ihp-sg13g2/cwd_rx/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs \
+	DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs \
 	PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/$(FLOW_DIR) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 
@@ -26,13 +37,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(FLOW_DIR)/sums/synth.sum: FORCE $(RTL_FILES) tools/synth.tcl constraints/cwd_rx_func.sdc
+$(FLOW_DIR)/sums/synth.sum: FORCE $(RTL_FILES) $(SYNTHESIS_SCRIPTS) constraints/cwd_rx_func.sdc
 	$(content_sum)
-$(FLOW_DIR)/sums/floorplan.sum: FORCE $(FLOW_DIR)/synth/cwd_rx.v flow/config.mk flow/outline.tcl flow/tracks.tcl \
-		flow/layers.tcl flow/scan_cells.tcl flow/scan_replace.tcl flow/pins.tcl flow/pins_afe.txt \
-		flow/pins_uplink.txt flow/macros.tcl flow/pdn.tcl
+$(FLOW_DIR)/sums/floorplan.sum: FORCE $(FLOW_DIR)/synth/cwd_rx.v $(FLOORPLAN_INPUTS)
 	$(content_sum)
-$(FLOW_DIR)/sums/place.sum: FORCE $(FLOW_DIR)/sums/floorplan.sum flow/scan_stitch.tcl flow/place_repair.tcl
+$(FLOW_DIR)/sums/place.sum: FORCE $(FLOW_DIR)/sums/floorplan.sum $(PLACE_INPUTS)
 	$(content_sum)
 
 # Synthesis
@@ -41,7 +50,7 @@ synth: $(FLOW_DIR)/synth/cwd_rx.v
 $(FLOW_DIR)/synth/cwd_rx.v: $(FLOW_DIR)/sums/synth.sum
 	@mkdir -p $(dir $@)
 	rm -rf $(FLOW_DIR)/synth/stages
-	$(GATESYN) tools/synth.tcl $(FLOW_DIR)/synth $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 \
+	$(GATESYN) $(firstword $(SYNTHESIS_SCRIPTS)) $(FLOW_DIR)/synth $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/synth/synth.log; exit 1)
 	@grep -E "FLOW-040|ERROR" $(FLOW_DIR)/synth/synth.log || true
 
@@ -50,7 +59,7 @@ $(FLOW_DIR)/synth/cwd_rx.v: $(FLOW_DIR)/sums/synth.sum
 cell-count: $(FLOW_DIR)/synth/cells_by_unit.txt
 $(FLOW_DIR)/synth/cells_by_unit.txt: $(FLOW_DIR)/sums/synth.sum
 	@mkdir -p $(dir $@)
-	$(GATESYN) tools/synth.tcl -units $(FLOW_DIR)/synth $(RTL_FILES) > $(FLOW_DIR)/synth/units.log 2>&1 \
+	$(GATESYN) $(firstword $(SYNTHESIS_SCRIPTS)) -units $(FLOW_DIR)/synth $(RTL_FILES) > $(FLOW_DIR)/synth/units.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/synth/units.log; exit 1)
 	tclsh scripts/count_cells.tcl $(FLOW_DIR)/synth/units.v cwd_rx > $@
 	@cat $@
@@ -127,7 +136,7 @@ $(FLOW_DIR)/equivalence_synth.pass: $(FLOW_DIR)/equivalence_top.pass $(FLOW_DIR)
 # Proof build
 $(FLOW_DIR)/synth/proof.v: $(FLOW_DIR)/sums/synth.sum
 	@mkdir -p $(dir $@)
-	$(GATESYN) tools/synth.tcl -proof $(FLOW_DIR)/synth $(RTL_FILES) > $(FLOW_DIR)/synth/proof.log 2>&1 \
+	$(GATESYN) $(firstword $(SYNTHESIS_SCRIPTS)) -proof $(FLOW_DIR)/synth $(RTL_FILES) > $(FLOW_DIR)/synth/proof.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/synth/proof.log; exit 1)
 
 # Top with the output stage as a box
