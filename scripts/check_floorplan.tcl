@@ -235,7 +235,8 @@ set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} { incr scan_flops }
+    # Spare flops have their scan pins tied and sit in no chain.
+    if {[string match sg13g2_sdf* $master] && ![regexp {^spare_\d+_flop$} [$inst getName]]} { incr scan_flops }
     if {[regexp {^sg13g2_df} $master]} { incr plain_flops }
 }
 check [expr {$plain_flops == 0}] "$plain_flops flops without scan"
