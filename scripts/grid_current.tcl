@@ -52,34 +52,69 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $report_dir/grid_slow_$feed.spef
-write_spef $spef
-read_spef $spef
+# GRID_SPEF names a SPEF of the layout to read in place of the extraction.
+if {[info exists ::env(GRID_SPEF)] && $::env(GRID_SPEF) ne ""} {
+    if {![file isfile $::env(GRID_SPEF)]} {
+        fail "$::env(GRID_SPEF) is missing"
+        exit 1
+    }
+    read_spef $::env(GRID_SPEF)
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $report_dir/grid_slow_$feed.spef
+    write_spef $spef
+    read_spef $spef
+}
 
 # Workload power
-# No activity file is kept from the workload run, so one activity on every
-# net and input is scaled until the total equals the workload's power. The
-# clocks toggle at their own rate. Power is linear in that activity, which
-# two points give.
-set target [expr {$::env(GRID_POWER_MW) * 1e-3}]
-proc total_power {activity} {
-    set_power_activity -global -activity $activity -duty 0.5
-    set_power_activity -input -activity $activity -duty 0.5
-    return [lindex [sta::design_power [sta::cmd_scene]] 3]
-}
-set idle [total_power 0.0]
-set busy [total_power 0.2]
-set activity [expr {0.2 * ($target - $idle) / ($busy - $idle)}]
-if {$activity < 0} {
-    fail [format "the clocks alone draw %.2f mW, over the target of %.2f mW" [expr {$idle * 1e3}] [expr {$target * 1e3}]]
-    exit 1
-}
-set power [total_power $activity]
-puts [format "info: activity %.4f per clock on data nets gives %.2f mW (target %.2f mW, clocks alone %.2f mW)" \
-    $activity [expr {$power * 1e3}] [expr {$target * 1e3}] [expr {$idle * 1e3}]]
-if {abs($power - $target) > 0.01 * $target} {
-    fail "power [format %.2f [expr {$power * 1e3}]] mW is not within 1% of the target"
+# With GRID_ACTIVITY, the nets take their activity from that SAIF file of a
+# bench run, read as the power script reads it.
+if {[info exists ::env(GRID_ACTIVITY)] && $::env(GRID_ACTIVITY) ne ""} {
+    set ::activity_procedures_only 1
+    source [file join [file dirname [info script]] power_report.tcl]
+    if {![file isfile $::env(GRID_ACTIVITY)]} {
+        fail "$::env(GRID_ACTIVITY) is missing"
+        exit 1
+    }
+    if {[catch {annotate_activity $::env(GRID_ACTIVITY) cwd_rx_tb/dut {}} activity]} {
+        fail $activity
+        exit 1
+    }
+    if {[dict get $activity missing] > 0} {
+        fail "[dict get $activity missing] nets of $::env(GRID_ACTIVITY) are not in the layout"
+        exit 1
+    }
+    if {[catch {check_annotation $report_dir/annotation.txt 0.95} message]} {
+        fail $message
+        exit 1
+    }
+    set power [lindex [sta::design_power [sta::cmd_scene]] 3]
+    puts [format "info: activity of %d nets over %.3f us from %s gives %.2f mW" [dict get $activity nets] \
+        [expr {[dict get $activity duration_ns] / 1e3}] $::env(GRID_ACTIVITY) [expr {$power * 1e3}]]
+} else {
+    # Without an activity file, one activity on every net and input is scaled
+    # until the total equals the workload's power as the sign-off recorded it.
+    # The clocks toggle at their own rate. Power is linear in that activity,
+    # which two points give.
+    set target [expr {$::env(GRID_POWER_MW) * 1e-3}]
+    proc total_power {activity} {
+        set_power_activity -global -activity $activity -duty 0.5
+        set_power_activity -input -activity $activity -duty 0.5
+        return [lindex [sta::design_power [sta::cmd_scene]] 3]
+    }
+    set idle [total_power 0.0]
+    set busy [total_power 0.2]
+    set activity [expr {0.2 * ($target - $idle) / ($busy - $idle)}]
+    if {$activity < 0} {
+        fail [format "the clocks alone draw %.2f mW, over the target of %.2f mW" [expr {$idle * 1e3}] [expr {$target * 1e3}]]
+        exit 1
+    }
+    set power [total_power $activity]
+    puts [format "info: activity %.4f per clock on data nets gives %.2f mW (target %.2f mW, clocks alone %.2f mW)" \
+        $activity [expr {$power * 1e3}] [expr {$target * 1e3}] [expr {$idle * 1e3}]]
+    if {abs($power - $target) > 0.01 * $target} {
+        fail "power [format %.2f [expr {$power * 1e3}]] mW is not within 1% of the target"
+    }
 }
 
 set block [ord::get_db_block]
