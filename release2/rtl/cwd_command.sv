@@ -4,12 +4,15 @@
 // cycle they change. The decoder stops taking words while a coefficient access
 // or a read response is outstanding, which backs the FIFO up to cmd_ready.
 // A read of DROPPED clears the output stage's count at the edge that loads
-// the response. REVISION reads the release number, a constant.
+// the response. REVISION reads the release number from tie cells. The
+// configuration, the steering table and the decoder with its responses sit
+// behind three gates that open only for their loads.
 module cwd_command (
   input  logic        fabric_clk,
   input  logic        fabric_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic [15:0] cmd_data,
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -52,10 +55,11 @@ module cwd_command (
   localparam logic [11:0] ADDR_DROPPED  = 12'h108;
   localparam logic [11:0] ADDR_REVISION = 12'h109;
 
-  // Release number read at REVISION: major in [15:8], minor in [7:0]. The
-  // layout takes each bit from a tie cell, so that a later metal-only change
-  // sets a new value by rewiring ties.
-  localparam logic [15:0] REVISION = 16'h0102;
+  // Release number read at REVISION: major in [15:8], minor in [7:0]. Each
+  // bit comes from its own tie cell, which synthesis keeps and the layout
+  // places beside resp_data of that bit, so that a later metal-only change
+  // sets a new value by moving tie connections.
+  localparam logic [15:0] REVISION = 16'h0200;
 
   localparam logic [4:0] K_LIMIT = 5'd16;
 
@@ -113,7 +117,44 @@ module cwd_command (
   assign write_commit = take && !word_header && (expect_state == EXPECT_LOW);
   assign write_value = {high_byte, word_byte};
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Address decode
+  logic read_coef;
+  logic write_coef;
+  logic read_steer;
+  logic write_steer;
+
+  assign read_coef = word_address[11:8] == 4'h0;
+  assign write_coef = packet_address[11:8] == 4'h0;
+  assign read_steer = word_address[11:5] == 7'b0010000;
+  assign write_steer = packet_address[11:5] == 7'b0010000;
+
+  // Decoder and response gate
+  // A word taken covers a read start and a write commit. coef_cmd_req and
+  // resp_valid stand for the acknowledge and resp_ready terms, so the enable
+  // reads no other unit's handshake.
+  logic decoder_loads;
+  logic decoder_clk;
+
+  assign decoder_loads = clear || take || coef_cmd_req || resp_valid;
+
+  cwd_clock_gate u_decoder_gate (
+    .clk         (core_clk),
+    .enable      (decoder_loads | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (decoder_clk)
+  );
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en)
+    !decoder_loads |-> !(clear || take
+                         || (coef_cmd_req && coef_cmd_ack)
+                         || (!coef_cmd_req && read_start && read_coef)
+                         || (!coef_cmd_req && write_commit && write_coef)
+                         || (resp_valid && resp_ready)
+                         || (!resp_valid && coef_cmd_req && coef_cmd_ack && !coef_cmd_write)
+                         || (!resp_valid && read_start && !read_coef)))
+    else $error("command decoder or response loads while its gate is closed");
+
+  always_ff @(posedge decoder_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       expect_state <= EXPECT_HEADER;
       packet_address <= 12'd0;
@@ -135,17 +176,6 @@ module cwd_command (
       end
     end
   end
-
-  // Address decode
-  logic read_coef;
-  logic write_coef;
-  logic read_steer;
-  logic write_steer;
-
-  assign read_coef = word_address[11:8] == 4'h0;
-  assign write_coef = packet_address[11:8] == 4'h0;
-  assign read_steer = word_address[11:5] == 7'b0010000;
-  assign write_steer = packet_address[11:5] == 7'b0010000;
 
   // Register file
   logic [15:0] inc_low;
@@ -170,7 +200,41 @@ module cwd_command (
     end
   end
 
+  // Write pulses
   always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_write <= 1'b0;
+      cfg_dc_clear <= 1'b0;
+      overflow_clear <= 1'b0;
+      steer_valid <= 1'b0;
+    end else begin
+      cfg_write <= config_write;
+      cfg_dc_clear <= write_commit && (packet_address == ADDR_DC_CLEAR);
+      overflow_clear <= write_commit && (packet_address == ADDR_STATUS) && write_value[0];
+      steer_valid <= write_commit && write_steer;
+    end
+  end
+
+  // Configuration gate
+  logic config_loads;
+  logic config_clk;
+
+  assign config_loads = write_commit && (packet_address == ADDR_CTRL || packet_address == ADDR_INC_LO
+                                         || packet_address == ADDR_INC_HI || packet_address == ADDR_DC_CFG);
+
+  cwd_clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (config_loads | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en)
+    !config_loads |-> !(write_commit && (packet_address == ADDR_CTRL || packet_address == ADDR_INC_LO
+                                         || packet_address == ADDR_INC_HI || packet_address == ADDR_DC_CFG)))
+    else $error("command configuration loads while its gate is closed");
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_inc <= 32'd0;
       cfg_set <= 3'd0;
@@ -179,41 +243,62 @@ module cwd_command (
       inc_low <= 16'd0;
       k_min_written <= 5'd4;
       k_max_written <= 5'd12;
-      cfg_write <= 1'b0;
-      cfg_dc_clear <= 1'b0;
-      overflow_clear <= 1'b0;
-      steer_valid <= 1'b0;
+    end else if (write_commit) begin
+      case (packet_address)
+        ADDR_CTRL: cfg_set <= write_value[2:0];
+        ADDR_INC_LO: inc_low <= write_value;
+        ADDR_INC_HI: cfg_inc <= {write_value, inc_low};
+        ADDR_DC_CFG: begin
+          k_min_written <= write_value[4:0];
+          k_max_written <= write_value[12:8];
+          cfg_k_min <= k_min_limited;
+          cfg_k_max <= (k_max_limited < k_min_limited) ? k_min_limited : k_max_limited;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Steering table gate
+  logic steer_loads;
+  logic steer_clk;
+
+  assign steer_loads = write_commit && write_steer;
+
+  cwd_clock_gate u_steer_gate (
+    .clk         (core_clk),
+    .enable      (steer_loads | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (steer_clk)
+  );
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en)
+    !steer_loads |-> !(write_commit && write_steer))
+    else $error("command steering table loads while its gate is closed");
+
+  always_ff @(posedge steer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       steer_lane <= 5'd0;
       steer_value <= 8'd0;
       for (int i = 0; i < 32; i++) begin
         steer_table[i] <= 8'd0;
       end
-    end else begin
-      cfg_write <= config_write;
-      cfg_dc_clear <= write_commit && (packet_address == ADDR_DC_CLEAR);
-      overflow_clear <= write_commit && (packet_address == ADDR_STATUS) && write_value[0];
-      steer_valid <= write_commit && write_steer;
-
-      if (write_commit) begin
-        case (packet_address)
-          ADDR_CTRL: cfg_set <= write_value[2:0];
-          ADDR_INC_LO: inc_low <= write_value;
-          ADDR_INC_HI: cfg_inc <= {write_value, inc_low};
-          ADDR_DC_CFG: begin
-            k_min_written <= write_value[4:0];
-            k_max_written <= write_value[12:8];
-            cfg_k_min <= k_min_limited;
-            cfg_k_max <= (k_max_limited < k_min_limited) ? k_min_limited : k_max_limited;
-          end
-          default: ;
-        endcase
-        if (write_steer) begin
-          steer_table[packet_address[4:0]] <= write_value[7:0];
-          steer_lane <= packet_address[4:0];
-          steer_value <= write_value[7:0];
-        end
+    end else if (write_commit) begin
+      if (write_steer) begin
+        steer_table[packet_address[4:0]] <= write_value[7:0];
+        steer_lane <= packet_address[4:0];
+        steer_value <= write_value[7:0];
       end
     end
+  end
+
+  // Release number ties
+  logic [15:0] revision;
+
+  for (genvar n = 0; n < 16; n++) begin : g_revision
+    cwd_tie #(.VALUE(REVISION[n])) u_tie (
+      .out (revision[n])
+    );
   end
 
   // Register read
@@ -229,13 +314,13 @@ module cwd_command (
       ADDR_LEVEL: read_value = {7'd0, level};
       ADDR_DC_K: read_value = {11'd0, dc_k};
       ADDR_DROPPED: read_value = dropped;
-      ADDR_REVISION: read_value = REVISION;
+      ADDR_REVISION: read_value = revision;
       default: read_value = read_steer ? {8'd0, steer_table[word_address[4:0]]} : 16'd0;
     endcase
   end
 
   // Coefficient bank port
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge decoder_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       coef_cmd_req <= 1'b0;
       coef_cmd_write <= 1'b0;
@@ -263,7 +348,7 @@ module cwd_command (
   // at the edge where dropped_read clears the count.
   assign dropped_read = read_start && !read_coef && (word_address == ADDR_DROPPED);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge decoder_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       resp_valid <= 1'b0;
       resp_addr <= 12'd0;

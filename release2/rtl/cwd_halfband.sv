@@ -67,15 +67,6 @@ module cwd_halfband (
     end
   endfunction
 
-  logic control_clk;
-
-  cwd_clock_gate u_control_gate (
-    .clk         (clk),
-    .enable      (dp_en | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
   // Stage inputs
   logic        in_valid  [STAGES];
   logic [23:0] in_i      [STAGES];
@@ -180,6 +171,32 @@ module cwd_halfband (
   logic [7:0]  coef_addr;
   logic [15:0] coef_wdata;
   logic [15:0] coef_rdata;
+
+  // Control clock
+  // The term pipeline loads every cycle. The gate opens while the sequencer has
+  // work or any stage holds a valid term, and the value of a stage is only
+  // used while it is valid.
+  logic control_load;
+  logic control_clk;
+
+  assign control_load = dp_en && (cic_valid
+                                  || result_valid
+                                  || (|pending)
+                                  || seq_busy
+                                  || issue_valid
+                                  || access_valid
+                                  || fetch_valid
+                                  || preadd_valid
+                                  || product_valid
+                                  || sum_valid
+                                  || accum_done);
+
+  cwd_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
   // Stage 1 takes the CIC, every later stage the result of the one before
   always_comb begin
@@ -471,6 +488,26 @@ module cwd_halfband (
       result_stage <= accum_stage;
     end
   end
+
+  // Control gate check
+  // A stage of the term pipeline takes a new term when the stage before it is
+  // valid, and its valid bit changes when either of the two is set.
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    !control_load |-> !(dp_en && ((|{in_valid[0], in_valid[1], in_valid[2], in_valid[3], in_valid[4]})
+                                  || (|pair_done)
+                                  || job_start
+                                  || seq_last
+                                  || seq_busy
+                                  || issue_valid
+                                  || access_valid
+                                  || fetch_valid
+                                  || preadd_valid
+                                  || product_valid
+                                  || sum_valid
+                                  || (accum_done != (sum_valid && sum_last))
+                                  || accum_done
+                                  || (result_valid != accum_done))))
+    else $error("half-band control loads while its gate is closed");
 
   // Newest pair of the job for terms 0 (odd sample) and 1 (even sample)
   always_comb begin

@@ -82,8 +82,29 @@ module cwd_hb_coef_port (
   assign macro_addr = engine_access ? engine_addr : command_addr;
   assign macro_wdata = command_wdata;
 
+  // Handshake clock
+  // The pulse registers clear themselves, so each one holds the gate open with
+  // its own value.
+  logic handshake_load;
+  logic handshake_clk;
+
+  assign handshake_load = coef_cmd_req
+                       || command_pending
+                       || command_done
+                       || command_read_done
+                       || coef_cmd_ack
+                       || engine_access
+                       || engine_read_done;
+
+  cwd_clock_gate u_handshake_gate (
+    .clk         (clk),
+    .enable      (handshake_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (handshake_clk)
+  );
+
   // Engine read queue
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_read_done <= 1'b0;
       write_ptr <= 1'b0;
@@ -145,7 +166,7 @@ module cwd_hb_coef_port (
   // Command port
   assign accept = coef_cmd_req & ~command_pending & ~command_done & ~coef_cmd_ack;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_pending <= 1'b0;
       command_done <= 1'b0;
@@ -159,13 +180,24 @@ module cwd_hb_coef_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handshake_clk) begin
     if (accept) begin
       command_write <= coef_cmd_write;
       command_addr <= coef_cmd_addr;
       command_wdata <= coef_cmd_wdata;
     end
   end
+
+  // The port has no scan_mode, so scan_en turns the check off in shift.
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !handshake_load |-> !(accept
+                          || (command_pending && command_access)
+                          || (command_done != command_access)
+                          || (command_read_done != (command_access && !command_write))
+                          || (coef_cmd_ack != command_done)
+                          || (engine_read_done != engine_access)
+                          || engine_read_done))
+    else $error("coefficient port handshake loads while its gate is closed");
 
   cwd_clock_gate u_command_gate (
     .clk         (clk),

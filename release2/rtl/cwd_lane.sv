@@ -4,8 +4,9 @@
 // address into a 65-entry quarter wave and mixes its bit with exp(-j phase):
 // the product is (C, -S) for a 1 bit and (-C, S) for a 0 bit. Steering writes
 // land in a shadow register from the pipelined bus and move to the active
-// register when the NCO signals a frame boundary. Only the product register
-// sits behind the lane's clock gate.
+// register when the NCO signals a frame boundary. The product register sits
+// behind the freeze gate and the steering registers behind a gate that opens
+// only for their loads.
 module cwd_lane #(
   parameter int LANE = 0
 ) (
@@ -108,11 +109,26 @@ module cwd_lane #(
     end
   end
 
-  // Steering registers
+  // Steering registers and their gate
   logic [7:0] steer_shadow;
   logic [7:0] steer_active;
+  logic       steer_loads;
+  logic       steer_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign steer_loads = (steer_valid && steer_lane == 5'(LANE)) || steer_load;
+
+  cwd_clock_gate u_steer_gate (
+    .clk         (clk),
+    .enable      (steer_loads | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (steer_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !steer_loads |-> !((steer_valid && steer_lane == 5'(LANE)) || steer_load))
+    else $error("lane %0d: steering register loads while its gate is closed", LANE);
+
+  always_ff @(posedge steer_clk or negedge rst_n) begin
     if (!rst_n) begin
       steer_shadow <= '0;
     end else if (steer_valid && steer_lane == 5'(LANE)) begin
@@ -120,7 +136,7 @@ module cwd_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge steer_clk or negedge rst_n) begin
     if (!rst_n) begin
       steer_active <= '0;
     end else if (steer_load) begin

@@ -7,7 +7,9 @@
 // beside the phase copies so that the new increment, steering and tag all
 // start with the first bit of the next frame. Before the first accepted bit
 // after reset, pending changes are loaded at once and the accumulator is
-// preset to the increment, which gives it its lead from bit 0.
+// preset to the increment, which gives it its lead from bit 0. The staged
+// configuration with the steering bus, and the configuration in force with
+// the frame tag, sit behind two gates that open only for their loads.
 module cwd_nco #(
   parameter int GROUPS = 4
 ) (
@@ -39,19 +41,6 @@ module cwd_nco #(
   // DC_CFG resets to K_MIN 4 and K_MAX 12
   localparam logic [4:0] RESET_K_MIN = 5'd4;
   localparam logic [4:0] RESET_K_MAX = 5'd12;
-
-  // Steering bus, one stage per group
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_steer_valid <= '0;
-      group_steer_lane <= '0;
-      group_steer_value <= '0;
-    end else begin
-      group_steer_valid <= {GROUPS{steer_valid}};
-      group_steer_lane <= {GROUPS{steer_lane}};
-      group_steer_value <= {GROUPS{steer_value}};
-    end
-  end
 
   // Pending changes
   // A write counts as pending only once its steering value has reached the
@@ -87,12 +76,55 @@ module cwd_nco #(
     end
   end
 
+  // Staged configuration and steering bus gate
+  // The bus copies load every cycle, but the command block changes
+  // steer_lane and steer_value only with a steer_valid pulse. The gate opens
+  // for the pulse and for the edge after it, where the copied valid falls
+  // again, so a closed gate holds only values that a load would copy
+  // unchanged. A steering write also raises cfg_write, so write_delayed
+  // covers that second edge today, but the bus keeps its own term.
+  logic staged_loads;
+  logic staged_clk;
+
+  assign staged_loads = write_delayed || steer_valid || (|group_steer_valid);
+
+  cwd_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (staged_loads | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !staged_loads |-> !write_delayed)
+    else $error("NCO staged configuration loads while its gate is closed");
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !staged_loads |-> (group_steer_valid == {GROUPS{steer_valid}}
+                       && group_steer_lane == {GROUPS{steer_lane}}
+                       && group_steer_value == {GROUPS{steer_value}}))
+    else $error("NCO steering bus changes with its gate closed");
+
+  // Steering bus, one stage per group
+  always_ff @(posedge staged_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_steer_valid <= '0;
+      group_steer_lane <= '0;
+      group_steer_value <= '0;
+    end else begin
+      group_steer_valid <= {GROUPS{steer_valid}};
+      group_steer_lane <= {GROUPS{steer_lane}};
+      group_steer_value <= {GROUPS{steer_value}};
+    end
+  end
+
+  // Staged configuration
   logic [31:0] staged_inc;
   logic [2:0]  staged_set;
   logic [4:0]  staged_k_min;
   logic [4:0]  staged_k_max;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_inc <= '0;
       staged_set <= '0;
@@ -166,18 +198,50 @@ module cwd_nco #(
     .gated_clk   (phase_clk)
   );
 
-  // Accumulator and configuration in force
+  // Accumulator
   logic [31:0] phase;
   logic [31:0] inc_active;
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (dp_en) begin
+      phase <= phase + (arm ? staged_inc : inc_active);
+    end else begin
+      phase <= staged_inc;
+    end
+  end
+
+  // Configuration in force and tag gate
+  // Off the freeze gates, these registers carry dp_en and idle_load in their
+  // own conditions. arm and frame_end rise only on the last bit of a frame,
+  // where segment_end is high as well.
+  logic config_loads;
+  logic config_clk;
+
+  assign config_loads = (dp_en && arm) || (dp_en && frame_end) || idle_load || (dp_en && segment_end);
+
+  cwd_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_loads | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !config_loads |-> !((dp_en && arm) || (dp_en && frame_end) || (!dp_en && idle_load)
+                        || (dp_en && segment_end)))
+    else $error("NCO configuration in force or tag loads while its gate is closed");
+
+  // Configuration in force
   logic [2:0]  current_set;
   logic [4:0]  current_k_min;
   logic [4:0]  current_k_max;
   logic        current_marker;
   logic        current_clear;
 
-  always_ff @(posedge phase_clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= '0;
       inc_active <= '0;
       current_set <= '0;
       current_k_min <= RESET_K_MIN;
@@ -185,7 +249,6 @@ module cwd_nco #(
       current_marker <= 1'b0;
       current_clear <= 1'b0;
     end else if (dp_en) begin
-      phase <= phase + (arm ? staged_inc : inc_active);
       if (arm) begin
         inc_active <= staged_inc;
         current_set <= staged_set;
@@ -196,8 +259,7 @@ module cwd_nco #(
         current_marker <= arm;
         current_clear <= arm & clear_pending;
       end
-    end else begin
-      phase <= staged_inc;
+    end else if (idle_load) begin
       inc_active <= staged_inc;
       current_set <= staged_set;
       current_k_min <= staged_k_min;
@@ -227,14 +289,14 @@ module cwd_nco #(
   end
 
   // Tag for the CIC output that ends with this bit
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_set <= '0;
       tag_k_min <= RESET_K_MIN;
       tag_k_max <= RESET_K_MAX;
       tag_marker <= 1'b0;
       tag_dc_clear <= 1'b0;
-    end else if (segment_end) begin
+    end else if (dp_en && segment_end) begin
       tag_set <= current_set;
       tag_k_min <= current_k_min;
       tag_k_max <= current_k_max;

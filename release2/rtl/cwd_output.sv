@@ -121,8 +121,23 @@ module cwd_output (
     .rdata     (sram_rdata)
   );
 
+  // Write side clock
+  // hold_full stands in for write_now, and arrival for accept and drop, so the
+  // buffer level compare stays out of the enable.
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = arrival || hold_full || overflow_clear || dropped_read;
+
+  cwd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // Write side
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_full <= 1'b0;
       hold_sample <= 48'd0;
@@ -160,7 +175,7 @@ module cwd_output (
 
   assign dropped = dropped_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count <= 16'd0;
     end else if (dropped_read) begin
@@ -169,6 +184,15 @@ module cwd_output (
       dropped_count <= dropped_count + 16'd1;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    !write_load |-> !(accept
+                      || write_now
+                      || (drop && dc_marker)
+                      || (overflow != (drop || (overflow && !overflow_clear)))
+                      || dropped_read
+                      || (drop && (dropped_count != 16'hFFFF))))
+    else $error("output write side loads while its gate is closed");
 
   // Marker flags
   // The macro word has no spare bit, so each entry's marker sits in a flop
@@ -191,10 +215,34 @@ module cwd_output (
     end
   end
 
+  // Read pipeline clock
+  // The fetch and read stages load every cycle, so the gate opens while the
+  // stage before them or their own stage is valid. A stage's value is only
+  // used while it is valid.
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = read_wanted || fetch_valid || read_valid;
+
+  cwd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    !read_load |-> !(read_now
+                     || (fetch_valid != read_now)
+                     || fetch_valid
+                     || (read_valid != fetch_valid)
+                     || read_valid))
+    else $error("output read pipeline loads while its gate is closed");
+
   // Read pipeline
   // read_data is the register at the macro pins. It loads every cycle with no
   // logic in front, because the read data arrives 5.3 ns into the cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       issued_count <= 9'd0;
       fetch_valid <= 1'b0;
@@ -234,18 +282,6 @@ module cwd_output (
   assign response_pending = response_stored != response_taken;
   assign resp_ready = !response_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_stored <= 1'b0;
-      response_addr <= 12'd0;
-      response_data <= 16'd0;
-    end else if (resp_valid && resp_ready) begin
-      response_stored <= !response_stored;
-      response_addr <= resp_addr;
-      response_data <= resp_data;
-    end
-  end
-
   // Next word
   logic        head_valid;
   logic        head_marker;
@@ -256,6 +292,38 @@ module cwd_output (
   logic        load;
 
   assign head_valid = queued_count != popped_count;
+
+  // Response and queue head clock
+  // The words that may be sent stand in for load, which holds out_ready, so
+  // out_ready still reaches no gate enable.
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = resp_valid || response_pending || head_valid;
+
+  cwd_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    !response_load |-> !((resp_valid && resp_ready)
+                         || (load && (send_response || send_marker || send_sample))))
+    else $error("output response group loads while its gate is closed");
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_stored <= 1'b0;
+      response_addr <= 12'd0;
+      response_data <= 16'd0;
+    end else if (resp_valid && resp_ready) begin
+      response_stored <= !response_stored;
+      response_addr <= resp_addr;
+      response_data <= resp_data;
+    end
+  end
 
   // Head of the queue
   // The index is three bits wide and never passes 4. The select names every
@@ -276,8 +344,9 @@ module cwd_output (
   assign send_sample = !send_response && !send_marker && head_valid;
 
   // Output register group
-  // out_ready reaches nothing but this enable. Every flop below loads with it,
-  // queue_head, popped_count, response_taken and marker_sent included.
+  // out_ready reaches nothing but this enable. The port registers stay on the
+  // free clock, and the counters that load with them sit behind the response
+  // gate, with the same enable.
   assign load = !out_valid || out_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -285,23 +354,33 @@ module cwd_output (
       out_data <= 48'd0;
       out_tag <= 1'b0;
       out_valid <= 1'b0;
-      popped_count <= 9'd0;
-      queue_head <= 3'd0;
-      response_taken <= 1'b0;
-      marker_sent <= 1'b0;
     end else if (load) begin
       out_valid <= send_response || send_marker || send_sample;
       if (send_response) begin
         out_data <= {TAG_RESPONSE, 12'd0, response_addr, response_data};
         out_tag <= 1'b1;
-        response_taken <= !response_taken;
       end else if (send_marker) begin
         out_data <= {TAG_MARKER, 40'd0};
         out_tag <= 1'b1;
-        marker_sent <= 1'b1;
       end else if (send_sample) begin
         out_data <= head_data;
         out_tag <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      popped_count <= 9'd0;
+      queue_head <= 3'd0;
+      response_taken <= 1'b0;
+      marker_sent <= 1'b0;
+    end else if (load) begin
+      if (send_response) begin
+        response_taken <= !response_taken;
+      end else if (send_marker) begin
+        marker_sent <= 1'b1;
+      end else if (send_sample) begin
         marker_sent <= 1'b0;
         popped_count <= popped_count + 9'd1;
         queue_head <= next_index(queue_head);

@@ -340,6 +340,7 @@ module cwd_rx #(
     .fabric_rst_n   (fabric_rst_n_sync),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_sync),
+    .scan_en        (scan_en),
     .cmd_data       (cmd_data),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
