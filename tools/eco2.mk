@@ -135,14 +135,15 @@ eco2-signoff-run: eco2 $(ECO2_DIR)/design.json $(ECO2_DIR)/synth/cwd_rx.v
 eco2-signoff-record:
 	$(MAKE) --no-print-directory eco2-signoff-run SIGNOFF_FLAGS=--record
 
-# From a clean checkout: 1.0 and 1.1 rebuilt and checked against their
-# released DEFs, then the change of 1.2, its views, its sign-off, its timing
-# check and our own checks on it. A failing sign-off does not stop the
-# checks that follow it.
-.PHONY: signoff
-signoff:
+# Release 1.2 from a clean checkout: 1.0 and 1.1 rebuilt and checked
+# against their released DEFs, then the change of 1.2, checked against its
+# released DEF, its views, its sign-off, its timing check and our own checks
+# on it. A failing sign-off does not stop the checks that follow it.
+.PHONY: signoff-1.2 eco2-check
+signoff-1.2:
 	$(MAKE) --no-print-directory base-check
 	$(MAKE) --no-print-directory eco1-check
+	$(MAKE) --no-print-directory eco2-check
 	$(MAKE) --no-print-directory eco2-handoff
 	-$(MAKE) --no-print-directory eco2-signoff-run
 	$(MAKE) --no-print-directory eco2-timing
@@ -151,6 +152,9 @@ signoff:
 	$(MAKE) --no-print-directory eco2-scan-sim
 	@tail -1 $(ECO2_DIR)/signoff.log | grep -q "SIGNOFF PASS"
 
+# The rebuilt 1.2 layout has to be the released one
+eco2-check: $(ECO2_DIR)/final.def
+	sha256sum -c eco/eco2_layout.sha256
 
 # The connectivity check has to fail on a layout in which a pin that stays on
 # a changed net has lost its via (the first Via1 of eco1_net_220).
