@@ -54,7 +54,12 @@ help:
 	@echo "make eco2-handoff     hand-off views of 1.2 in build/eco2/handoff (eco2-views: views/1.2)"
 	@echo "make eco2-reports     worst paths and grid current of 1.2 in runs/"
 	@echo "make eco2-image       doc/images/eco2_change.png, the new nets of 1.2"
-	@echo "make signoff          1.0 and 1.1 rebuilt and checked, then 1.2, its sign-off and our own checks"
+	@echo "make signoff-1.2      release 1.2: 1.0 and 1.1 rebuilt and checked, then the 1.2 change, its sign-off and our own checks"
+	@echo "make eco2-check       the rebuilt 1.2 final DEF against the released one"
+	@echo "make r2-outline-reference | r2-outline-reference-check   release2/outline_1.2.txt from 1.2's DEF, and its check"
+	@echo "make r2-power-workload | r2-power-frozen | r2-grid-current-activity   own power and grid reports of 2.0"
+	@echo "make r2-gate-bad      the 25 enable mutants of 2.0, each caught by a run"
+	@echo "make signoff          1.0, 1.1 and 1.2 rebuilt and checked, then 2.0, its sign-off and our own checks"
 	@echo "make r2-src           release 2.0 sources: release2/rtl and the 1.2 testbench with release2/tb.patch"
 	@echo "make r2-synth | r2-floorplan | r2-place   release 2.0 in build/release2, outline and pins held to 1.2"
 	@echo "make r2-timing | r2-equivalence | r2-check-floorplan | r2-early   checks of the placed 2.0 layout"
@@ -73,7 +78,8 @@ help:
 	@echo "make power-breakdown  power of a signed-off layout by class and unit (POWER_SIGNOFF, POWER_NETLIST)"
 	@echo "make load-rates       clock and load rate of every register group on the workload"
 	@echo "make power-breakdown-bad  the breakdown on an instance table cut short"
-	@echo "make ci               the continuous-integration checks"
+	@echo "make releases-check   function checks and bad inputs of the frozen releases 1.0, 1.1 and 1.2"
+	@echo "make ci               the continuous-integration checks of the head release, 2.0"
 
 # Early sign-off of the constraints on the placed design
 .PHONY: early
@@ -109,7 +115,8 @@ model-check:
 	python3 model/test_model.py
 
 # Function checks of the sign-off: lock, design, bench, coverage, mutants,
-# for release 1.0 and for the patched sources of 1.1 and 1.2
+# for release 1.0 and for the patched sources of 1.1 and 1.2 (ci-function-2,
+# for 2.0, stands in tools/release2_bench.mk)
 .PHONY: ci-function ci-function-eco ci-function-eco2 ci-proof
 ci-function:
 	signoff run signoff/cwd_rx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
@@ -124,22 +131,40 @@ ci-proof:
 	$(MAKE) --no-print-directory eco-proof
 	$(MAKE) --no-print-directory eco-proof-bad
 
-# Continuous integration
+# Flow of the head release through placement, with its checks
+.PHONY: ci-flow-2
+ci-flow-2: r2-synth r2-place r2-timing r2-check-floorplan r2-check-floorplan-bad r2-pins-check-bad \
+	r2-place-checks-bad r2-equivalence r2-early
+
+# Continuous integration of the head release, 2.0
 # Each step stops make when it fails, so the last line is reached only when
-# all ten have passed.
+# all seven have passed. The frozen releases 1.0, 1.1 and 1.2 are checked by
+# make releases-check at each release.
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory ci-function-2
+	$(MAKE) --no-print-directory -j6 r2-gate-bad
+	$(MAKE) --no-print-directory r2-bench
+	$(MAKE) --no-print-directory bench-runs-bad
+	$(MAKE) --no-print-directory r2-xcheck
+	$(MAKE) --no-print-directory ci-flow-2
+	@echo "ci: 7 passed, 0 failed"
+
+# The frozen releases: the function checks of 1.0, 1.1 and 1.2, the proof of
+# the 1.1 count, the bad inputs of 1.2, and the bench, four-state check and
+# flow through placement of 1.0, which CI ran until 2.0 took its place
+.PHONY: releases-check
+releases-check:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-function-eco
 	$(MAKE) --no-print-directory ci-function-eco2
 	$(MAKE) --no-print-directory ci-proof
 	$(MAKE) --no-print-directory -j4 eco2-bench-bad
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory bench-runs-bad
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
-	@echo "ci: 10 passed, 0 failed"
+	@echo "releases-check: 8 passed, 0 failed"
 
 # Proof of the dropped-sample count of release 1.1 on the patched output
 # stage: it saturates at 0xFFFF, adds exactly one for each drop, and a read
