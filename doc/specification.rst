@@ -1149,6 +1149,89 @@ reported over every register, gated ones included, against the margins of the
 clock tree section, and hold on paths between free and gated registers is
 repaired at the fast corner as for the existing gates.
 
+Gates as built
+~~~~~~~~~~~~~~
+
+The RTL change adds 41 gates to the 67 of 1.2 and gives the half-band
+control gate of 1.2 a new enable, so the block has 108 gates. Each enable is one named
+signal, ``*_loads``, which the gate and its assertion both read. A gate is
+also open while the core is in reset and, through its test enable, while
+``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+     - Count
+   * - ``g_lane[n].u_lane.u_steer_gate`` (32)
+     - a steering write to lane n, or the apply pulse ``steer_load``
+     - ``steer_shadow``, ``steer_active``
+     - 16 each
+   * - ``u_nco.u_staged_gate``
+     - ``write_delayed``, ``steer_valid``, or any ``group_steer_valid``
+     - staged configuration, steering bus copies
+     - 101
+   * - ``u_nco.u_config_gate``
+     - ``dp_en`` with ``arm``, a frame end or a segment end, or
+       ``idle_load`` before the first accepted bit
+     - ``inc_active``, ``current_*``, ``tag_*``
+     - 62
+   * - ``u_command.u_config_gate``
+     - a write commit to CTRL, INC_LO, INC_HI or DC_CFG
+     - ``cfg_*``, ``inc_low``, ``k_*_written``
+     - 71
+   * - ``u_command.u_steer_gate``
+     - a write commit to a steering register
+     - ``steer_table``, ``steer_lane``, ``steer_value``
+     - 269
+   * - ``u_command.u_decoder_gate``
+     - a clear, a word taken from the FIFO, ``coef_cmd_req`` or
+       ``resp_valid``
+     - decoder state, packet address, high byte, coefficient request,
+       response
+     - 77
+   * - ``u_output.u_write_gate``
+     - a sample from the DC canceller in an enabled cycle (written or
+       dropped), a held sample, an OVERFLOW clear or a DROPPED read
+     - hold register, ``stored_count``, ``overflow``, ``dropped_count``
+     - 77
+   * - ``u_output.u_read_gate``
+     - a buffer read wanted, or a valid word in the fetch or read stage
+     - ``issued_count``, fetch and read stages, prefetch queue,
+       ``queue_tail``, ``queued_count``
+     - 318
+   * - ``u_output.u_response_gate``
+     - a response offered or waiting, or a word at the queue head
+     - response register, ``popped_count``, ``queue_head``,
+       ``marker_sent``
+     - 43
+   * - ``u_halfband.u_control_gate`` (new enable)
+     - ``dp_en`` with a stage input, a job pending, the sequencer busy or
+       any valid in the control pipeline
+     - sequencer control and write pointers
+     - 125
+   * - ``u_halfband.u_coef_port.u_handshake_gate``
+     - a command request or access in flight, the done, read-done and
+       acknowledge pulses, an engine access or ``engine_read_done``
+     - command address, data and handshake registers
+     - 31
+
+The NCO's running configuration and tag moved off the freeze gates of the
+phase and pipeline, so those now clock only the phase (32 registers) and the
+pipeline (48). Registers that load every cycle in an unconditional branch
+(the fetch and read stages of the output stage and the half-band control
+pipeline) are gated on "a valid bit in this stage or the one before", so
+while their gate is closed an invalid stage keeps its old contents where
+1.2 would have loaded idle values that nothing reads.
+
+On the workload the new gates are open for 0.01% (command configuration)
+to 5% (decoder) of the cycles, the half-band control gate for 19% against
+84% before, and the coefficient port's for 10%. The 25 patches
+``tests/cases/gate_*.patch`` each close one gate for good or leave out one
+load condition, and ``make r2-gate-bad`` shows a run that fails on each.
+
 REVISION
 ~~~~~~~~
 
