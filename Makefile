@@ -4,7 +4,7 @@
 
 .DEFAULT_GOAL := help
 include $(sort $(wildcard tools/*.mk))
-include mk/power.mk
+include mk/power.mk mk/release2.mk
 
 .PHONY: help
 help:
@@ -58,6 +58,9 @@ help:
 	@echo "make eco2-check       the rebuilt 1.2 final DEF against the released one"
 	@echo "make r2-outline-reference | r2-outline-reference-check   release2/outline_1.2.txt from 1.2's DEF, and its check"
 	@echo "make r2-power-workload | r2-power-frozen | r2-grid-current-activity   own power and grid reports of 2.0"
+	@echo "make r2-lef-compare   the 2.0 LEF against 1.2's: size and pins equal, antenna figures and obstructions counted"
+	@echo "make r2-lef-compare-bad  that comparison on a LEF with one pin moved"
+	@echo "make r2-worst-paths   worst setup and hold paths of the routed 2.0 layout, runs/worst-paths-2.0.txt"
 	@echo "make r2-gate-bad      the 25 enable mutants of 2.0, each caught by a run"
 	@echo "make signoff          1.0, 1.1 and 1.2 rebuilt and checked, then 2.0, its sign-off and our own checks"
 	@echo "make r2-src           release 2.0 sources: release2/rtl and the 1.2 testbench with release2/tb.patch"
