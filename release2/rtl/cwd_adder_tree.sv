@@ -3,8 +3,9 @@
 // The products arrive in pin order, so each level adds physical neighbours and
 // the tree narrows toward its root instead of folding back to the pins.
 // Missing leaves for fewer than 32 elements are zero and vanish at
-// elaboration. Registers follow levels 2, 4 and 5, and the last one is the CIC
-// input register.
+// elaboration. Levels 1 and 2 add the products as the lanes compute them from
+// their address and bit registers, and registers follow levels 2, 4 and 5,
+// the last one being the CIC input register.
 module cwd_adder_tree #(
   parameter int ELEMENTS = 32
 ) (
@@ -62,11 +63,23 @@ module cwd_adder_tree #(
   // The gate stays open during reset. In two-state simulation the
   // synchronized reset can start low and never fall, and the registers would
   // then miss it.
+  // The gate also stays closed on the first enabled edge after reset,
+  // because the lanes' reset state reads as a nonzero product and the
+  // registers must keep their zeros until the lanes hold a sampled bit.
+  logic started;
   logic gated_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= started | dp_en;
+    end
+  end
 
   cwd_clock_gate u_gate (
     .clk         (clk),
-    .enable      (dp_en | ~rst_n),
+    .enable      ((dp_en & started) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

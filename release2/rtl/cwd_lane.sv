@@ -1,12 +1,13 @@
 // One receive element: port register, steering, quarter-wave table and mixer
 //
-// The lane adds its own steering phase to the broadcast phase byte, folds the
-// address into a 65-entry quarter wave and mixes its bit with exp(-j phase):
-// the product is (C, -S) for a 1 bit and (-C, S) for a 0 bit. Steering writes
-// land in a shadow register from the pipelined bus and move to the active
-// register when the NCO signals a frame boundary. The product register sits
-// behind the freeze gate and the steering registers behind a gate that opens
-// only for their loads.
+// The lane adds its own steering phase to the broadcast phase byte and
+// registers that table address with its bit. After the register it folds the
+// address into a 65-entry quarter wave and mixes the bit with exp(-j phase):
+// the product is (C, -S) for a 1 bit and (-C, S) for a 0 bit, and goes to the
+// adder trees unregistered. Steering writes land in a shadow register from the
+// pipelined bus and move to the active register when the NCO signals a frame
+// boundary. The address and bit registers sit behind the freeze gate and the
+// steering registers behind a gate that opens only for their loads.
 module cwd_lane #(
   parameter int LANE = 0
 ) (
@@ -144,50 +145,34 @@ module cwd_lane #(
     end
   end
 
+  // Folded lookup, giving the signs and magnitudes of cosine and sine
+  function automatic logic [17:0] fold(input logic [7:0] address);
+    logic [1:0] quadrant;
+    logic [5:0] offset;
+    logic [7:0] near_value;
+    logic [7:0] far_value;
+
+    quadrant = address[7:6];
+    offset = address[5:0];
+    near_value = quarter_sine({1'b0, offset});
+    far_value = quarter_sine(7'd64 - {1'b0, offset});
+    return {quadrant[1] ^ quadrant[0], quadrant[1],
+            quadrant[0] ? near_value : far_value,
+            quadrant[0] ? far_value : near_value};
+  endfunction
+
   // Table address
   logic [7:0] address;
-  logic [1:0] quadrant;
-  logic [5:0] offset;
 
   assign address = phase + steer_active;
-  assign quadrant = address[7:6];
-  assign offset = address[5:0];
 
-  // Folded lookup
-  logic [7:0] near_value;
-  logic [7:0] far_value;
-  logic [7:0] cos_magnitude;
-  logic [7:0] sin_magnitude;
-  logic       cos_negative;
-  logic       sin_negative;
-
-  assign near_value = quarter_sine({1'b0, offset});
-  assign far_value = quarter_sine(7'd64 - {1'b0, offset});
-  assign sin_magnitude = quadrant[0] ? far_value : near_value;
-  assign cos_magnitude = quadrant[0] ? near_value : far_value;
-  assign sin_negative = quadrant[1];
-  assign cos_negative = quadrant[1] ^ quadrant[0];
-
-  // Mixing
-  logic       i_negative;
-  logic       q_negative;
-  logic [8:0] next_i;
-  logic [8:0] next_q;
-
-  assign i_negative = cos_negative ^ ~bit_q;
-  assign q_negative = sin_negative ^ bit_q;
-  assign next_i = i_negative ? -{1'b0, cos_magnitude} : {1'b0, cos_magnitude};
-  assign next_q = q_negative ? -{1'b0, sin_magnitude} : {1'b0, sin_magnitude};
-
-  // What a 1 bit would give, for the latency check in the top
-  assign mix_i = cos_negative ? -{1'b0, cos_magnitude} : {1'b0, cos_magnitude};
-  assign mix_q = sin_negative ? {1'b0, sin_magnitude} : -{1'b0, sin_magnitude};
-
-  // Product register
+  // Mixer registers
   // The gate stays open during reset. In two-state simulation the
-  // synchronized reset can start low and never fall, and the product
-  // register would then miss it.
-  logic gated_clk;
+  // synchronized reset can start low and never fall, and the registers
+  // would then miss it.
+  logic       gated_clk;
+  logic [7:0] mixer_address;
+  logic       mixer_bit;
 
   cwd_clock_gate u_gate (
     .clk         (clk),
@@ -198,12 +183,36 @@ module cwd_lane #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_i <= '0;
-      product_q <= '0;
+      mixer_address <= '0;
+      mixer_bit <= 1'b0;
     end else begin
-      product_i <= next_i;
-      product_q <= next_q;
+      mixer_address <= address;
+      mixer_bit <= bit_q;
     end
   end
+
+  // Mixing
+  logic       cos_negative;
+  logic       sin_negative;
+  logic [7:0] cos_magnitude;
+  logic [7:0] sin_magnitude;
+  logic       i_negative;
+  logic       q_negative;
+
+  assign {cos_negative, sin_negative, cos_magnitude, sin_magnitude} = fold(mixer_address);
+  assign i_negative = cos_negative ^ ~mixer_bit;
+  assign q_negative = sin_negative ^ mixer_bit;
+  assign product_i = i_negative ? -{1'b0, cos_magnitude} : {1'b0, cos_magnitude};
+  assign product_q = q_negative ? -{1'b0, sin_magnitude} : {1'b0, sin_magnitude};
+
+  // What a 1 bit would give, for the latency check in the top
+  logic       mix_cos_negative;
+  logic       mix_sin_negative;
+  logic [7:0] mix_cos_magnitude;
+  logic [7:0] mix_sin_magnitude;
+
+  assign {mix_cos_negative, mix_sin_negative, mix_cos_magnitude, mix_sin_magnitude} = fold(address);
+  assign mix_i = mix_cos_negative ? -{1'b0, mix_cos_magnitude} : {1'b0, mix_cos_magnitude};
+  assign mix_q = mix_sin_negative ? {1'b0, mix_sin_magnitude} : -{1'b0, mix_sin_magnitude};
 
 endmodule
