@@ -1232,6 +1232,21 @@ to 5% (decoder) of the cycles, the half-band control gate for 19% against
 ``tests/cases/gate_*.patch`` each close one gate for good or leave out one
 load condition, and ``make r2-gate-bad`` shows a run that fails on each.
 
+Lane registers
+~~~~~~~~~~~~~~
+
+In 2.0 each lane registers the 8-bit table address (phase plus steering,
+``mixer_address``) and its bit (``mixer_bit``) at edge 2 of the pipeline
+table, in place of the 18-bit product of 1.2. The table lookup and the
+negation follow that register, in the same cycle as adder levels 1 and 2,
+so the depth from the port to the CIC input stays 5 edges and the RTL
+assertion still checks it. The lanes' reset state (address 0, bit 0) reads
+as a product of -255 in I, so the adder trees' gate stays closed on the
+first enabled edge after a core reset (a ``started`` register in each tree)
+and the tree registers keep their zeros until the lanes hold a sampled bit.
+This takes 288 registers that load every enabled cycle out of the lanes,
+and adds 2.
+
 REVISION
 ~~~~~~~~
 
