@@ -433,3 +433,39 @@ Settled in release 1.2
 - No run read DROPPED with the enable low. ``dropped`` now takes its read
   of 128 drops with the enable low, and ``revision`` reads REVISION with
   the enable low as well.
+
+Release 2.0
+-----------
+
+The testbench of 2.0 is the locked bench of 1.2 with one patch,
+``release2/tb.patch``, which changes only the expected REVISION value to
+0x0200. Every run of ``design.json`` keeps its seed. No directed test could
+be added for the gates, so the checks below stand in for one.
+
+- Beside each new gate an assertion fails when a register of its group
+  would load while the gate is closed. It is written from the same load
+  conditions as the enable, and it runs in every bench run, in the
+  simulator and in Verilator. No run fires it.
+- ``make r2-gate-bad`` applies each of the 26 patches
+  ``tests/cases/gate_*.patch`` to a copy of the 2.0 RTL and runs one run
+  in the simulator (``config``, or ``overflow`` for the OVERFLOW clear).
+  Each patch closes one gate for good or leaves one load condition out of
+  its enable, and each run fails, through the bench's own checks, the gate
+  assertion or both. Four of them (a dropped result-valid term of the
+  half-band control gate, a dropped read-done term of the coefficient
+  port's gate, a dropped DROPPED-read term and a dropped read-valid term of
+  the output stage) are seen only by the assertion in that run. The
+  sign-off's mutant check runs without assertions, so if it drew one of
+  them it would survive.
+- Single-term drops that no check catches were left out of
+  ``tests/cases``, because they change nothing: dropping the acknowledge
+  term of the coefficient port's gate (the request covers it), the
+  ``arm`` and frame-end terms of the NCO's running configuration gate
+  (both only occur with a segment end), and the steering valid copies of
+  the NCO's staged gate (every steering write also raises the write pulse
+  that opens it).
+- The lanes' address and bit registers are covered by the latency
+  assertion ``port_to_cic``: a copy that leaves them out fires it 57,531
+  times in the workload run. ``gate_tree_start_dropped.patch`` opens the
+  adder trees' gate on the first enabled edge after reset, and ``config``
+  fails on 14 samples.
