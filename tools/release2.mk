@@ -229,8 +229,9 @@ signoff:
 	$(MAKE) --no-print-directory r2-grid-current-activity
 	@tail -1 $(R2_DIR)/signoff.log | grep -q "SIGNOFF PASS"
 
-# Worst paths of the routed 2.0 layout, by the rules of 1.0
-R2_PATH_FILES := $(foreach run,$(PATH_RUNS),$(R2_DIR)/reports/paths_$(run).txt)
+# Worst paths of the routed 2.0 layout, by the rules of 1.0. PATH_RUNS is
+# set in reports.mk, which is read after this file.
+R2_PATH_FILES = $(foreach run,$(PATH_RUNS),$(R2_DIR)/reports/paths_$(run).txt)
 .PHONY: r2-worst-paths
 r2-worst-paths: r2-handoff
 	$(MAKE) --no-print-directory $(R2_LAYOUT) $(R2_PATH_FILES)
