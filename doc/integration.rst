@@ -8,6 +8,77 @@ floorplan are in :doc:`specification`. The figures come from the final
 layout of release 1.0 unless they are marked as release 1.1 or 1.2 (see
 :doc:`release_notes`).
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the whole block that takes the place of 1.2
+at the top without a change there. The die, the core, every pin with its
+shape, layer and place, and the pin order are 1.2's, and the sign-off's
+frozen check holds them to 1.2's final DEF. The power grid, its straps and
+the supply pins are built by the same script on the same core, so the top
+keeps its floorplan, its wiring to the block and its power feeds. Inside,
+everything is new: cells, placement, clock tree, wiring and scan chains.
+What the top takes again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.0
+   * - abstract
+     - ``views/2.0/cwd_rx.lef``. Size, pins, their shapes and layers and the
+       obstructions are 1.2's (``make r2-lef-compare``). The antenna figures
+       of the pins follow the new wiring, and 631 of the 720 antenna lines
+       differ, so the top's antenna check must read the new abstract.
+   * - timing models
+     - ``views/2.0/cwd_rx_*.lib``, new. The clock tree is deeper behind the
+       new gates: at the slow corner the core clock reaches the registers
+       1.417 to 1.596 ns after the pin (mean 1.506 ns), against 1.241 to
+       1.496 ns (mean 1.351 ns) in the tree of 1.0, which 1.1 and 1.2
+       kept. The models carry that latency, so a top that balanced its
+       tree to 1.2's must balance it again.
+   * - scan chains
+     - ``views/2.0/cwd_rx_scan.txt``, new: 742 or 743 flops on each of the
+       seven core chains and 137 on the fabric chain, 5,336 in all, against
+       5,622 in 1.2, because the lanes hold 288 fewer registers.
+   * - layout, netlist, parasitics
+     - rebuilt by ``make r2-handoff`` in ``build/release2/handoff``, with
+       sizes and SHA-256 in ``views/2.0/MANIFEST.txt``. The GDS is written
+       without a date.
+   * - constraints
+     - ``views/2.0/cwd_rx_func.sdc`` and ``cwd_rx_shift.sdc``, equal to
+       1.2's
+   * - REVISION
+     - reads 0x0200 (:doc:`interface`)
+
+The models carry timing only, like those of 1.2, and no power. The top
+takes the block's power from the table below, at the typical corner
+(1.20 V, 25 C), for its own budget and for its grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Release 2.0
+     - Release 1.2
+     - Source
+   * - workload (the enable high 84% of the time)
+     - 26.15 mW
+     - 42.56 mW
+     - sign-off
+   * - enable low (window of the kbounds run)
+     - 4.06 mW
+     - 18.19 mW
+     - ``make r2-power-frozen``, our own report
+
+A later metal-only change can set REVISION to any value: each of its 16
+bits comes from its own tie cell within 5 um of its response register, with
+a spare tie of the other value beside it (``g_revision[n].u_tie`` and
+``spare_revision_n``). The spare clusters are those of 1.1 by pitch and
+cell mix, placed anew:
+
+.. include:: spare_table_2.0.rst
+
 Release 1.2
 -----------
 
