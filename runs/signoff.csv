@@ -13,6 +13,20 @@ cwd_rx,setup_slack_ns,0.761463
 cwd_rx,synth_cells,37193
 cwd_rx,timed_endpoints,39699
 cwd_rx,wire_length_um,1.60527e+06
+cwd_rx-2,bench_cycles_per_sample,2048
+cwd_rx-2,cell_area_um2,700411
+cwd_rx-2,core_area_um2,1.65256e+06
+cwd_rx-2,die_area_um2,1.71494e+06
+cwd_rx-2,excepted_endpoints,10936
+cwd_rx-2,exceptions,19
+cwd_rx-2,hold_slack_ns,0.120608
+cwd_rx-2,max_delays_ns,22
+cwd_rx-2,period_ns,7
+cwd_rx-2,power_mw,26.1503
+cwd_rx-2,setup_slack_ns,0.612193
+cwd_rx-2,synth_cells,37253
+cwd_rx-2,timed_endpoints,37932
+cwd_rx-2,wire_length_um,1.60113e+06
 cwd_rx-eco1,bench_cycles_per_sample,2048
 cwd_rx-eco1,cell_area_um2,708899
 cwd_rx-eco1,core_area_um2,1.65256e+06
