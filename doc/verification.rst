@@ -469,3 +469,28 @@ be added for the gates, so the checks below stand in for one.
   times in the workload run. ``gate_tree_start_dropped.patch`` opens the
   adder trees' gate on the first enabled edge after reset, and ``config``
   fails on 14 samples.
+
+The sign-off's mutant check on the 2.0 sources (run signoff-8) caught 27 of
+30 and 19 of 20 in control, and left four survivors. Three are the
+equivalent mutants of 1.0 above (``group_apply`` never reset,
+``preadd_valid`` stuck at 1 and ``seq_term[3]`` stuck at 0, at new line
+numbers). The fourth is new to the draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - ``u_halfband.u_coef_port.coef`` never reset (cwd_hb_coef_port.sv:156)
+     - equivalent, by the argument for ``preadd_valid``. ``coef`` loads only
+       when the engine pops a read from the queue, and the MAC multiplies by
+       it only in the term that made that pop. Before the first pop after a
+       reset its value can reach only the partial products that the MAC's
+       pipeline loads between jobs, and the accumulator restarts on the
+       first term of every job, so none of them reaches ``result``. It was
+       not built by hand or hashed at the ports as the survivors of 1.0
+       were.
+
+The testbench is locked, so none of these can get a run of its own.
+Coverage on the 2.0 sources is 99.4% of the lines and 97.2% of the
+branches.
