@@ -32,3 +32,7 @@ eco-2,eco change,0.345,0.0,0.065,0,0,708899,57.5,metal-only change on 1.1: 8 spa
 signoff-6,sign-off 1.2,0.345,0.0,0.065,0,0,708899,57.5,make signoff --record from a clean checkout of 990c940; 1.0 and 1.1 DEFs equal to the released ones; cwd_rx-eco2 SIGNOFF PASS with base layers and Via3 to TopMetal2 frozen and goals met; views and GDS rebuilt equal; own checks and scan simulation pass
 release-3,release 1.2,0.345,0.0,0.065,0,0,708899,57.5,signoff --release on the build of signoff-6 (clean clone of 990c940); cwd_rx-eco2 SIGNOFF PASS with nothing open; record check passed
 signoff-7,sign-off 1.1,0.612,0.0,0.065,0,0,708899,57.5,make signoff-1.1 on the build of signoff-6 (clone of 990c940); 1.0 and 1.1 DEFs equal to the released ones; cwd_rx-eco1 SIGNOFF PASS with record check against signoff-5; own checks and scan simulation pass
+power-1a,sign-off 2.0 step 1,0.795,0.0,0.073,0,0,709080,57.0,whole sign-off on the working build of the clock-gated RTL (785569e): 30.10 mW against the 21.0 mW goal; every other check passed but rebuilt (no views yet) and record
+power-1b,clock tree 2.0,,,,,,,,own power estimate at the clock tree stage with estimated parasitics: cluster diameter 40/60/120 um gave 31.28/31.01/31.61 mW and 2235/1661/1261 clock buffers; 60 kept
+power-1c,power 2.0 step 3,,,,,,,,sign-off power check on the layout with lane address registers (6f8e78d): 26.15 mW; flow setup +0.659 ns and hold +0.134 ns at routing
+signoff-8,sign-off 2.0,0.612,0.0,0.121,0,0,700411,56.9,make signoff --record from a clean checkout of 885074b; 1.0 1.1 and 1.2 DEFs equal to the released ones; cwd_rx-2 SIGNOFF OPEN: every check passed but the power goal (26.15 mW against 21.0; pending); frozen ports pins pin order and outline equal to 1.2; views rebuilt equal; own checks and scan simulation pass
