@@ -34,9 +34,8 @@ What the top takes again:
      - ``views/2.0/cwd_rx_*.lib``, new. The clock tree is deeper behind the
        new gates: at the slow corner the core clock reaches the registers
        1.417 to 1.596 ns after the pin (mean 1.506 ns), against 1.241 to
-       1.496 ns (mean 1.351 ns) in the tree of 1.0, which 1.1 and 1.2
-       kept. The models carry that latency, so a top that balanced its
-       tree to 1.2's must balance it again.
+       1.498 ns (mean 1.354 ns) in 1.2. The models carry that latency, so
+       a top that balanced its tree to 1.2's must balance it again.
    * - scan chains
      - ``views/2.0/cwd_rx_scan.txt``, new: 742 or 743 flops on each of the
        seven core chains and 137 on the fabric chain, 5,336 in all, against

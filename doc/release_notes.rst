@@ -1,6 +1,154 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the whole block that replaces release 1.2
+at the top without a change there: the die, pins, pin order, power grid and
+constraints are 1.2's. It clock-gates every register group at its own load
+rate, registers each lane's table address and bit in place of its product,
+and reads REVISION as 0x0200 from tie cells (:doc:`specification`, Release
+2.0). It is the layout of commit 885074b. ``make signoff`` rebuilt 1.0,
+1.1 and 1.2 from a clean checkout of that commit, found each equal to its
+released final DEF, and built 2.0 from its RTL. The sign-off command ended
+in SIGNOFF OPEN on 2.0 (run signoff-8): every check passed, but the
+workload power is 26.15 mW against the release's goal of 21.0 mW, which
+stands in ``signoff/pending``. **Release 2.0 is not signed off.** Our own
+checks passed on the same build.
+
+What changed
+~~~~~~~~~~~~
+
+- 41 new clock gates, and a new enable on the half-band control gate, put
+  1,686 registers that ran at the full clock but rarely change behind
+  enables that are the OR of their own load conditions. The registers keep
+  their conditions, and an assertion beside each gate fails if a register
+  would load while its gate is closed.
+- Each lane registers its 8-bit table address and its bit (9 registers)
+  where 1.2 registered the 18-bit product. The depth from the port to the
+  CIC input is unchanged. The block has 5,336 registers, 286 fewer than
+  1.2.
+- REVISION reads 0x0200. Each bit comes from its own tie cell, kept
+  through synthesis and placed within 3 um of its response register, with
+  a spare tie of the other value within 5 um, so a later metal-only change
+  can set any value by moving one connection per bit.
+- The 58 spare clusters of 1.1 are placed anew at the same pitch and with
+  the same cells (:doc:`spare_table_2.0`).
+- The testbench is 1.2's with the new REVISION value (``release2/tb.patch``).
+  26 patches of the gate enables (``tests/cases/gate_*.patch``) are each
+  caught by a run (``make r2-gate-bad``).
+- CI now runs on 2.0 and took 14 minutes on a clean clone. The function
+  checks and bad inputs of 1.0, 1.1 and 1.2 moved to
+  ``make releases-check``.
+
+What the top takes over
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The timing models of ``views/2.0``: the core clock's latency at the slow
+  corner is 1.417 to 1.596 ns (mean 1.506 ns), against 1.241 to 1.498 ns
+  (mean 1.354 ns) in 1.2, so a top balanced to 1.2's models must balance its tree again.
+- The block's power: 26.15 mW on the workload and 4.06 mW with the enable
+  low, at the typical corner. The models carry no power, so the top's
+  budget and grid take these figures (:doc:`integration`, Release 2.0).
+- The abstract: equal to 1.2's in size, pins and obstructions, but with new
+  antenna figures on the pins.
+- The new scan chains (``views/2.0/cwd_rx_scan.txt``) and REVISION 0x0200.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.0
+     - Run
+   * - workload power at most 21.0 mW (the release's goal)
+     - 26.15 mW, open in ``signoff/pending`` after three attempts
+       (``runs/power-1.rst``)
+     - signoff-8
+   * - core clock 142.86 MHz at the slow corner, with OCV
+     - +0.612 ns worst setup slack in func at 7.0 ns
+     - signoff-8
+   * - hold at the fast corner, 50 ps uncertainty
+     - +0.121 ns in func, +0.129 ns in shift
+     - signoff-8
+   * - scan shift 25 MHz
+     - +4.446 ns worst setup slack at the slow corner
+     - signoff-8
+   * - ports, pins, pin order and outline of 1.2
+     - equal (sign-off ``frozen``)
+     - signoff-8
+   * - static IR drop within 3% per rail
+     - 0.042% (0.50 mV) at the workload's power
+     - signoff-8
+   * - port registers within 300 ps of the mean arrival
+     - 90 ps, clock skew 0.175 ns
+     - signoff-8
+   * - DRC and LVS without waiver
+     - 0 markers, LVS clean
+     - signoff-8
+
+Open
+~~~~
+
+The power goal is missed, and the README's open items stand. A sign-off
+run with ``--release`` on the 2.0 build cannot pass while a goal is
+pending (run release-4).
+
+Views
+~~~~~
+
+The views of 2.0 are committed in ``views/2.0/``. The rest are rebuilt from
+the committed sources by ``make r2-handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size (bytes)
+     - SHA-256
+   * - ``cwd_rx.gds``
+     - 49,406,344
+     - ``96ae53d54de7a608d4b45d5c023aa1629f80a71ec68a8e29d94532a63c392431``
+   * - ``cwd_rx.v``
+     - 7,564,983
+     - ``d0b315ee591f82b0b6e54930fe0ce22a2abd49a48f73549cb7d5f947a42b1306``
+   * - ``cwd_rx_slow.spef``
+     - 42,739,173
+     - ``0b146a4ae3fe779e2a407cd68875932d3432b3c912475eb572de28b0de9a1cea``
+   * - ``cwd_rx_typ.spef``
+     - 42,739,170
+     - ``447124cc2f8009192b2227482d2437582360d94d23fcc1df0d1f1ba165903663``
+   * - ``cwd_rx_fast.spef``
+     - 42,739,173
+     - ``14b191deaa8aea8c56a9e61752343ee70ef56d6d6f176ff9303278b62e7787d3``
+
+Rebuilding
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+     - Time on 8 cores
+   * - ``make signoff``
+     - 1.0, 1.1 and 1.2 from a clean checkout, each checked against its
+       released DEF, then 2.0 from its RTL, its views, its sign-off and our
+       own checks
+     - 47 minutes (run signoff-8)
+   * - ``make r2-final``
+     - the 2.0 layout from its RTL, to the GDS
+     - about 2 minutes
+   * - ``make ci``
+     - the CI of the head release
+     - 14 minutes on a clean clone
+   * - ``make releases-check``
+     - the function checks and bad inputs of 1.0, 1.1 and 1.2
+     - see run releases-1
+
 Release 1.2
 -----------
 
