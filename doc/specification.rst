@@ -1271,4 +1271,6 @@ Sign-off
 The release has its own sign-off configuration, ``cwd_rx-2``, with the same
 locked limits. Its ``[frozen]`` table starts from 1.2's final DEF and keeps
 ports, pins, pin order and outline. Its goal is ``power_mw`` at most 21.0,
-half of 1.2's figure, rounded down.
+half of 1.2's figure, rounded down. The routed layout draws 26.15 mW after
+the three steps above (run signoff-8, ``runs/power-1.rst``), so the goal
+stands in ``signoff/pending`` and the release is not signed off.
