@@ -36,3 +36,5 @@ power-1a,sign-off 2.0 step 1,0.795,0.0,0.073,0,0,709080,57.0,whole sign-off on t
 power-1b,clock tree 2.0,,,,,,,,own power estimate at the clock tree stage with estimated parasitics: cluster diameter 40/60/120 um gave 31.28/31.01/31.61 mW and 2235/1661/1261 clock buffers; 60 kept
 power-1c,power 2.0 step 3,,,,,,,,sign-off power check on the layout with lane address registers (6f8e78d): 26.15 mW; flow setup +0.659 ns and hold +0.134 ns at routing
 signoff-8,sign-off 2.0,0.612,0.0,0.121,0,0,700411,56.9,make signoff --record from a clean checkout of 885074b; 1.0 1.1 and 1.2 DEFs equal to the released ones; cwd_rx-2 SIGNOFF OPEN: every check passed but the power goal (26.15 mW against 21.0; pending); frozen ports pins pin order and outline equal to 1.2; views rebuilt equal; own checks and scan simulation pass
+release-4,release 2.0,0.612,0.0,0.121,0,0,700411,56.9,signoff --release on the build of signoff-8 (clean clone of 885074b); SIGNOFF FAIL on the pending power goal alone (26.15 mW against 21.0); record check passed
+releases-1,frozen releases,,,,,,,,make releases-check at fa48dc9: function checks of 1.0 1.1 and 1.2 pass; 1.1 proof and 1.2 bad inputs fail as they must; 1.0 bench and flow through placement pass; 21 minutes
