@@ -93,9 +93,9 @@ Targets
 Open
 ~~~~
 
-The power goal is missed, and the README's open items stand. A sign-off
-run with ``--release`` on the 2.0 build cannot pass while a goal is
-pending (run release-4).
+The power goal is missed, and the README's open items stand. The run with
+``--release`` on the 2.0 build passed every check but that goal, which a
+release may not leave open, and ended in SIGNOFF FAIL (run release-4).
 
 Views
 ~~~~~
@@ -147,7 +147,7 @@ Rebuilding
      - 14 minutes on a clean clone
    * - ``make releases-check``
      - the function checks and bad inputs of 1.0, 1.1 and 1.2
-     - see run releases-1
+     - 21 minutes (run releases-1)
 
 Release 1.2
 -----------
