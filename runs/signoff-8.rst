@@ -51,7 +51,8 @@ clone outside the project's workspace, and it passed in the working
 checkout. The record check wrote the figures of 2.0 to
 ``runs/signoff.csv``. The rebuilt views equalled the committed
 ``views/2.0``, and the final DEF and GDS equalled those of the working
-build. The whole run took 47 minutes on 8 cores, of which the sign-off took
+build. DRC ran the kit's extra rules and found no marker, and it did not check
+density or the inside of the SRAM macros. The whole run took 47 minutes on 8 cores, of which the sign-off took
 about 33, most of it in DRC. The 1.0, 1.1 and 1.2 rebuilds and the 2.0 flow
 took about 11.
 
