@@ -1274,3 +1274,230 @@ ports, pins, pin order and outline. Its goal is ``power_mw`` at most 21.0,
 half of 1.2's figure, rounded down. The routed layout draws 26.15 mW after
 the three steps above (run signoff-8, ``runs/power-1.rst``), so the goal
 stands in ``signoff/pending`` and the release is not signed off.
+
+Release 3.0
+-----------
+
+Release 3.0 is a 160 MHz speed grade of the block, for an AFE whose
+modulator runs at 160 MHz. The core clock closes at 6.25 ns at the slow
+corner with OCV and a setup uncertainty of 0.1875 ns (3%), while the outside
+delays of the AFE, the sequencer and the uplink stay in ns
+(``constraints/cwd_rx_160_func.sdc``; the shift mode is unchanged). It is a
+new layout with 2.0's die, core, pins and pin order, so the top can take 3.0
+in 2.0's place. The function is 2.0's, with two exceptions: the output buffer
+holds 512 samples, and REVISION reads 0x0300. Every clock gate of 2.0 stays
+at its own load rate, and full scan, the freeze, the depth of 5 edges to the
+CIC input and the 2,048 cycles per sample are unchanged. The sources are
+``release3/rtl``, a full copy of 2.0's RTL with the changes below. The
+testbench is 2.0's with one more patch, ``release3/tb.patch``, and every run
+goes at ``+period_ns=6.25``.
+
+Timing at 6.25 ns
+~~~~~~~~~~~~~~~~~
+
+Timed at 6.25 ns, 2.0's routed layout fails only in the half-band multiply,
+by 0.116 ns, and keeps 0.07 to 0.35 ns in the other near classes
+(``runs/speed-1.rst``). The plan takes each class at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 2.0 at 6.25 ns
+     - Change in 3.0
+   * - half-band multiply
+     - -0.116 ns
+     - RTL: one more MAC stage (below)
+   * - SRAM reads (coefficient, state, output)
+     - +0.066 to +0.342 ns
+     - layout: capture registers at the macro pins, no repair buffer on the
+       read data, macros clocked ahead of the mean (below)
+   * - adder trees, DC canceller, CIC, NCO
+     - +0.094 to +0.268 ns
+     - synthesis and repair at 6.25 ns, no RTL change
+   * - ``out_ready`` to the output stage
+     - +0.194 ns
+     - placement of the output stage's counters beside the port
+   * - output buffer address and enables
+     - +0.635 ns
+     - none; the bank select adds one gate level
+   * - ports
+     - +1.8 ns and more, but ``out_ready``
+     - none
+
+The adder trees keep their table-fed first levels (2.0's lane registers), so
+their glitch power stays uncounted and listed. They are judged after
+placement at 6.25 ns, and if they miss there, a register after level 1
+costs 352 flops and about 1 mW, which the power goal cannot carry. The
+depth to the CIC input would then be 6 edges, still within 8.
+
+Half-band engine
+~~~~~~~~~~~~~~~~
+
+The multiply splits the coefficient into four 4-bit slices. In the cycle
+after the pre-add, each MAC forms the four products of the 25-bit pre-add
+sum with one slice (three unsigned, the top one signed), 29 bits each, and
+registers them. The next cycle adds them in pairs into ``partial_low`` and
+``partial_high`` as before, and the product and accumulate stages follow
+unchanged. That is one stage more and 116 registers more in each MAC,
+clocked through the MAC's gate, which opens only while a term is in flight.
+The control pipeline gets the matching stage (``partial_*``), and
+``mac_active`` and the control gate's enable include its valid bit.
+
+.. list-table:: One term in the engine, cycle by cycle
+   :header-rows: 1
+
+   * - Cycle
+     - 2.0
+     - 3.0
+   * - 0
+     - sequencer: term, coefficient request
+     - same
+   * - 1
+     - issue: state address at the bank, write of the new pair on the
+       centre term
+     - same
+   * - 2
+     - access: bank read, coefficient at the port
+     - same
+   * - 3
+     - fetch: state word at the pins, operands chosen
+     - same
+   * - 4
+     - pre-add: partial products from the pre-add sum and ``coef``
+     - pre-add: four slice products from the pre-add sum and ``coef``
+   * - 5
+     - product: ``partial_high`` x 256 + ``partial_low``
+     - partial: slice products added into ``partial_low`` and
+       ``partial_high``
+   * - 6
+     - sum: accumulate (cleared on the first term)
+     - product
+   * - 7
+     - round: last term's sum rounded and saturated into ``result``
+     - sum
+   * - 8
+     - result valid: next stage's even or odd input register loads
+     - round
+   * - 9
+     -
+     - result valid
+
+A job's terms issue one a cycle, so the added stage adds one cycle to every
+result and nothing to the engine's throughput (about 150 busy cycles in a
+frame of 2,048). The hazards of a deeper MAC were checked against this
+table:
+
+- A result reaches the next stage's input register, not its delay line. The
+  next stage's job starts only when its pair is complete, reads the pair for
+  its first two terms, and writes it into its delay line in its centre
+  term's issue slot. Stage 1's next input arrives 64 cycles after its pair
+  is complete, and its job reads the pair within 16 cycles, behind at most
+  the job in progress. Later stages wait behind at most one job of each
+  earlier stage (about 35 cycles) and get their next input 128 cycles or
+  more later, so a pair is never overwritten before it is read.
+- A stage's own delay line is written at the issue of its centre term and
+  read only by its later jobs, which need new input first. The MAC depth does
+  not enter.
+- In a freeze every MAC and control register stops on ``dp_en``, the added
+  stage included, and a product in that stage waits there. A state read in
+  flight is held as in 2.0.
+- A coefficient-set change takes effect for the pairs completed after it.
+  The set of a job comes from its pair's tag at the sequencer, and its words
+  are read before the pre-add, so a product in the added stage already holds
+  its coefficient.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The buffer must hold 3.6 ms while the uplink serves imaging. At 160 MHz and
+2,048 cycles a sample that is 282 samples, and 256 hold only 3.28 ms. The
+kit's 512-word macros read in 6.14 to 6.73 ns at the slow corner before OCV,
+which leaves nothing of the period, so the buffer becomes two
+RM_IHPSG13_1P_256x48_c2_bm_bist banks behind the existing wrapper
+(``u_output.u_buffer_0`` and ``u_output.u_buffer_1``), 512 samples in all
+(6.55 ms at 160 MHz).
+
+Sample n goes to bank n[8] at address n[7:0]. The four sample counters of
+the output stage (stored, issued, queued, popped) become 10 bits, modulo
+1,024, the marker flags 512, and LEVEL 10 bits (0 to 512). The port keeps
+2.0's order: one access a cycle over both banks, reads first, and the held
+sample written in a cycle without a read. A read and a write therefore never
+share a cycle, even when they go to different banks, and the boundary
+between samples 255 and 256 (or 511 and 512) is an ordinary step of the
+counters. Only the bank addressed is enabled.
+
+Each bank's read data is registered at its pins (``read_data_0``,
+``read_data_1``), each register behind its own gate that opens in the cycle
+after a read of its bank. The bank of the read travels with it, and the
+select comes after those registers, on the way into the prefetch queue. A
+read still reaches the output register three cycles after it is issued.
+
+Capacity, drops and the sticky flag follow the interface with 512 in place of
+256: the sample on ``out_data`` is one of the 512, a sample that arrives
+while 512 are held is dropped and sets OVERFLOW and counts in DROPPED, and a
+dropped marker passes to the next sample stored. With 511 held an arrival is
+stored, with 512 it is dropped, and a 513th is never held. Read responses keep
+their priority over samples at the output.
+
+Floorplan
+~~~~~~~~~
+
+Bank 0 stays where 2.0's buffer is, one channel off the east edge, 400 um
+above the core's south edge. Bank 1 goes directly below it, at the same x and
+one 40 um channel lower, between the DC canceller's write side (north of
+bank 0) and the ``out_*`` pins on the south edge. The band below bank 1 is
+241 um high and holds the output stage and the command logic. The fifth
+macro takes 70,850 um2 of the core, about 4 points of utilization.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in 2.0. Two parts matter more at 6.25 ns:
+
+- The SRAMs' read data arrives 5.3 to 5.6 ns after their clock pin at the
+  slow corner, and the macros are clocked 0.40 to 0.45 ns ahead of the
+  register mean. Each read register is placed at its macro's output pins so
+  that no repair buffer sits on the read data, and the macro clocks stay at
+  least 0.35 ns ahead. The address, data and enable side of every bank keeps
+  0.6 ns or more, which pays for that lead.
+- Port registers stay within 0.3 ns of the mean arrival, and the output port
+  registers stay on the free clock.
+
+The insertion delay bound comes from the port budgets. The block's port
+budgets count from its mean clock arrival, so the top balances its branches
+to the AFE and the uplink to the block's insertion delay. The block's
+sign-off sees the OCV of its own tree, but 5% of the matching branch at the
+top is left to the top. We let that take at most half of the setup
+uncertainty that the specification gives the ports (0.1875 ns), so the
+insertion delay is at most 0.094 / 0.05 = 1.87 ns, and the bound is 1.85 ns
+at the slow corner. 2.0's tree has 1.596 ns.
+
+Scan
+~~~~
+
+The new registers are scan flops and join the 7 core chains, which are
+stitched again by location. The fifth macro's wrapper holds it disabled in
+scan mode like the others. Shift timing is checked again at 40 ns.
+
+Expected power
+~~~~~~~~~~~~~~
+
+2.0 draws 26.15 mW at 142.86 MHz (run signoff-8), 0.183 nJ a cycle, which
+is 29.29 mW at 160 MHz. The added MAC stage (232 registers behind gates open
+about a tenth of the time), the bank registers and the 256 extra marker
+flags (clocked once a sample) add about 0.2 mW, and the second bank adds
+its leakage and nothing per access, since only the bank addressed is
+enabled. Repair at the faster clock adds larger cells and buffers, about
+2.5%. That gives about 30 mW, against the goal of 30.0 mW, so the margin is
+small and power is judged at placement with our own power report, at the
+workload's activity at 160 MHz.
+
+Test
+~~~~
+
+``release3/tb.patch`` changes only the expected REVISION (0x0300), the
+capacity in the overflow, marker-drop and level checks (256 to 512), and the
+case files that those runs read, which the model generates at depth 512
+into ``release3/cases``. The model takes the depth as a parameter and at 256
+regenerates every file of ``tests/cases`` byte for byte.
