@@ -656,3 +656,134 @@ faults: 4 high, 3 medium and 2 low. The plan above is the fixed one.
        locked, so the gate assertions, which run in every bench run, stand
        in for directed tests. The interface gives the 2.0 value.
      - gate assertions; run ``revision``; the interface's REVISION entry
+
+Review of the release 3.0 speed-grade plan
+------------------------------------------
+
+The plan for release 3.0 (the 160 MHz grade: a further MAC stage, the
+512-sample buffer in two banks, the second bank's place, the clock tree and
+the expected power) was reviewed before any RTL change, from the
+requirements, the interface, the specification's Release 3.0 section and
+``runs/speed-1.rst`` alone. The review found no failing case in the deeper
+MAC against the delay lines, the freeze or a set change, none at 511, 512
+and 513 samples or across the bank boundary, and none in the SRAM reads. It
+found 13 faults: 3 high, 6 medium and 4 low. The plan above is the fixed
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R7-1
+     - high
+     - The plan's own sum is over the goal: 29.29 mW at 160 MHz, 0.2 mW for
+       the new registers and 2.5% for the repair make 30.2 mW against 30.0,
+       with the adder trees' glitch power outside it. The only fallback for
+       the trees' timing costs about 1 mW.
+     - The plan states the overrun, judges power after placement with our
+       own report at 160 MHz, names the candidate attempts by cause, and
+       lists a tree miss rather than trading the goal for it.
+     - our own power report after placement; the sign-off's ``power_mw``
+   * - R7-2
+     - high
+     - The interface gives LEVEL as ``[8:0]``, a 256-sample buffer, REVISION
+       0x0200 and 142.86 MHz, so a bench written from it reads 0 at a full
+       512-sample buffer.
+     - The interface gives the 3.0 values: LEVEL ``[9:0]`` (0 to 512), 512
+       samples, REVISION 0x0300, the 160 MHz grade.
+     - runs ``overflow`` (LEVEL 512, a drop, OVERFLOW, DROPPED) and
+       ``revision``
+   * - R7-3
+     - high
+     - Bank 1 directly below bank 0, both in R0, puts bank 0's pins on the
+       channel above bank 1, so every address, data and enable wire of
+       bank 0 runs around a 596 um macro that blocks Metal1 to Metal4. The
+       0.6 ns of that class would not hold.
+     - Bank 1 is mirrored (MX), so both pin rows face one 80 um channel,
+       which holds the bank-side logic. The queue and output register stay
+       in the band below.
+     - timing by class after placement (both banks' address, data and
+       enable paths at 0.6 ns or more); congestion map at global route
+   * - R7-4
+     - medium
+     - ``out_ready`` keeps 0.194 ns with its registers 0.090 ns from the mean.
+       The 0.3 ns spread allowance alone would eat it.
+     - Those registers may not arrive earlier than 0.09 ns before the mean,
+       and the class must keep 0.1 ns after placement.
+     - timing from ``out_ready`` at placement and sign-off; our clock report
+   * - R7-5
+     - medium
+     - The 1.85 ns insertion bound left out the top's own wire from its split
+       to the block's clock pin, and the hold side at the fast corner.
+     - The bound counts that wire (s <= 0.1 ns, a condition on the top) and
+       is 1.65 ns. Port hold at the fast corner keeps 0.1 ns. The two tree
+       buffers ahead of the trunk go.
+     - our clock report against 1.65 ns; port hold slack at the fast corner
+   * - R7-6
+     - medium
+     - ``afe_enable``, the registered enable's broadcast to data registers
+       and gate enables, and the phase broadcast were missing from the
+       timing plan.
+     - Added with their slack at 6.25 ns. The core reset into the gates'
+       enables, +0.040 ns, was found the same way and is added.
+     - timing by class at placement and sign-off, clock gating checks
+       included
+   * - R7-7
+     - medium
+     - The plan did not say that the new gates pass the clock in shift, or
+       how the fifth macro's BIST pins are tied.
+     - Every new gate has its test enable on ``scan_en``, and the fifth
+       macro sits behind the same wrapper.
+     - scan shift simulation of all 8 chains on the routed netlist; shift
+       timing at 40 ns
+   * - R7-8
+     - medium
+     - The plan did not show that the bench reaches the new cases (512 held,
+       both bank steps, the counters' wrap), and it put the new case files
+       outside ``tests/cases``.
+     - The patch's literals are listed hunk by hunk below. The case files go
+       to ``tests/cases/release3``. A unit testbench of the output stage
+       covers the wrap and the bank steps under random ready patterns.
+     - the hunk table; the output stage's unit testbench
+   * - R7-9
+     - medium
+     - The utilization of 3.0 in 2.0's outline was not derived, and the
+       fifth SRAM departs from the original plan's four macros.
+     - The specification derives about 62% before repair and says why the
+       fifth macro is needed.
+     - the floorplan check of the placed layout
+   * - R7-10
+     - low
+     - The text put the slice products in the cycle after the pre-add, the
+       table in the same cycle.
+     - The text names the registers: the slice products are formed from the
+       pre-add register.
+     - the half-band runs (``impulse``, ``tones``)
+   * - R7-11
+     - low
+     - "Pairs completed after it" contradicts the interface's rule for a
+       coefficient-set change, and the plan did not say how the DC clear,
+       the DC bounds and markers are keyed.
+     - The plan words it by tag, as 2.0 carries them: nothing downstream is
+       timed from the frame boundary.
+     - runs ``config`` and ``marker_drop`` at 6.25 ns
+   * - R7-12
+     - low
+     - The SRAM read budget was not written with the derate, and the
+       512-word macros' access times were misquoted.
+     - The budget is written out (about 0.3 ns with the register at the
+       pins), and the 512-word figures are 6.31 to 6.73 ns.
+     - timing of every SRAM read at the slow corner
+   * - R7-13
+     - low
+     - The counters were not defined, so a read could be thought to reach
+       the slot of a held sample, and the interface does not say at which
+       edge LEVEL is taken.
+     - Each counter's step is defined, a read is issued only below
+       ``stored_count``, and LEVEL is taken at the read's start edge.
+     - the output stage's unit testbench (an assertion that no read reaches
+       a held slot)

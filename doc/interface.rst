@@ -23,7 +23,8 @@ Every port is on the south edge. Widths are for ``ELEMENTS`` = 32.
      - in
      - 1
      -
-     - core clock, 142.86 MHz, the AFE modulator clock
+     - core clock, the AFE modulator clock: 142.86 MHz, or 160 MHz in the
+       160 MHz grade (release 3.0)
    * - ``core_rst_n``
      - in
      - 1
@@ -185,10 +186,11 @@ A read response can therefore come between a marker and its sample. The
 uplink must apply a marker to the next untagged word, not to the next word.
 
 Output buffer. Samples wait in the output buffer while the uplink is busy. The
-buffer holds at most 256 samples. A sample counts from the cycle in which it is
-written until its transfer on the output ports, so the sample on ``out_data``
-is one of the 256. A sample that arrives while 256 are held is dropped and
-STATUS.OVERFLOW is set, even if a transfer completes in the same cycle. If the
+buffer holds at most 512 samples (256 before release 3.0). A sample counts
+from the cycle in which it is written until its transfer on the output ports,
+so the sample on ``out_data`` is one of the 512. A sample that arrives while
+512 are held is dropped and STATUS.OVERFLOW is set, even if a transfer
+completes in the same cycle. If the
 dropped sample carried a marker, the marker passes to the next sample that is
 stored.
 
@@ -323,7 +325,8 @@ them are ignored, as are writes to read-only registers.
      - LEVEL
      - read
      - 0
-     - ``[8:0]`` samples held in the output buffer
+     - ``[9:0]`` samples held in the output buffer, 0 to 512 (``[8:0]``, 0 to
+       256, before release 3.0), taken at the edge at which the read starts
    * - 0x107
      - DC_K
      - read
@@ -339,7 +342,7 @@ them are ignored, as are writes to read-only registers.
    * - 0x109
      - REVISION
      - read
-     - 0x0200
+     - 0x0300
      - ``[15:8]`` major and ``[7:0]`` minor release number (release 1.2 on)
    * - 0x200 to 0x21F
      - STEER
@@ -354,8 +357,8 @@ K_MIN and K_MAX values above 16 are taken as 16. If K_MIN is above K_MAX, K_MAX
 is taken as K_MIN. DC_CFG reads back what was written.
 
 Release number (release 1.2 on). REVISION reads the major release number in
-``[15:8]`` and the minor release number in ``[7:0]``: 0x0200 in release 2.0
-and 0x0102 in release 1.2. It reads the same after either reset, with the
+``[15:8]`` and the minor release number in ``[7:0]``: 0x0300 in release 3.0,
+0x0200 in release 2.0 and 0x0102 in release 1.2. It reads the same after either reset, with the
 enable low and behind any other access. A write to it is ignored and changes
 no other register.
 

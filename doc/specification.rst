@@ -1290,7 +1290,9 @@ at its own load rate, and full scan, the freeze, the depth of 5 edges to the
 CIC input and the 2,048 cycles per sample are unchanged. The sources are
 ``release3/rtl``, a full copy of 2.0's RTL with the changes below. The
 testbench is 2.0's with one more patch, ``release3/tb.patch``, and every run
-goes at ``+period_ns=6.25``.
+goes at ``+period_ns=6.25``. The fifth SRAM departs from the four macros of
+the original plan: no single macro of the kit holds 512 samples and reads
+within the period (below).
 
 Timing at 6.25 ns
 ~~~~~~~~~~~~~~~~~
@@ -1321,8 +1323,20 @@ by 0.116 ns, and keeps 0.07 to 0.35 ns in the other near classes
    * - output buffer address and enables
      - +0.635 ns
      - none; the bank select adds one gate level
-   * - ports
-     - +1.8 ns and more, but ``out_ready``
+   * - ``afe_enable`` to its port register
+     - +1.278 ns
+     - none
+   * - registered enable to data registers and to gate enables
+     - +1.047 ns, +1.867 ns
+     - none
+   * - phase broadcast to the lanes
+     - +1.144 ns
+     - none
+   * - core reset to the gates' enables
+     - +0.040 ns (20 reset buffers)
+     - repair at 6.25 ns, which times the gates' enable pins
+   * - other ports
+     - +1.8 ns and more
      - none
 
 The adder trees keep their table-fed first levels (2.0's lane registers), so
@@ -1335,7 +1349,7 @@ Half-band engine
 ~~~~~~~~~~~~~~~~
 
 The multiply splits the coefficient into four 4-bit slices. In the cycle
-after the pre-add, each MAC forms the four products of the 25-bit pre-add
+that reads the pre-add register, each MAC forms the four products of the 25-bit pre-add
 sum with one slice (three unsigned, the top one signed), 29 bits each, and
 registers them. The next cycle adds them in pairs into ``partial_low`` and
 ``partial_high`` as before, and the product and accumulate stages follow
@@ -1402,10 +1416,13 @@ table:
 - In a freeze every MAC and control register stops on ``dp_en``, the added
   stage included, and a product in that stage waits there. A state read in
   flight is held as in 2.0.
-- A coefficient-set change takes effect for the pairs completed after it.
-  The set of a job comes from its pair's tag at the sequencer, and its words
-  are read before the pre-add, so a product in the added stage already holds
-  its coefficient.
+- A coefficient-set change is carried by tag, as in 2.0. Each pair keeps the
+  set, marker, DC clear and DC bounds of its newest input, the sequencer
+  takes the set from that tag, and the DC canceller takes the others from
+  stage 5's tag with the sample. Nothing is timed from the frame boundary,
+  so five more cycles of latency change no sample. The coefficients of a
+  term are read before its pre-add, so a product in the added stage already
+  holds them.
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -1416,11 +1433,19 @@ kit's 512-word macros read in 6.14 to 6.73 ns at the slow corner before OCV,
 which leaves nothing of the period, so the buffer becomes two
 RM_IHPSG13_1P_256x48_c2_bm_bist banks behind the existing wrapper
 (``u_output.u_buffer_0`` and ``u_output.u_buffer_1``), 512 samples in all
-(6.55 ms at 160 MHz).
+(6.55 ms at 160 MHz). The kit's 512-word macros are 16, 32 or 64 bits wide
+and read in 6.31 to 6.73 ns.
 
-Sample n goes to bank n[8] at address n[7:0]. The four sample counters of
-the output stage (stored, issued, queued, popped) become 10 bits, modulo
-1,024, the marker flags 512, and LEVEL 10 bits (0 to 512). The port keeps
+Sample n goes to bank n[8] at address n[7:0]. The output stage counts
+samples with four counters, 10 bits wide and modulo 1,024: ``stored_count``
+steps when the held sample is written into its bank, ``issued_count`` when
+a read is issued, ``queued_count`` when read data enters the prefetch queue
+and ``popped_count`` when a sample is taken at the port. A read is issued
+only while ``issued_count`` differs from ``stored_count``, so it never
+reaches the slot of a sample that is still held. The marker flags become
+512 and LEVEL 10 bits (0 to 512, ``[9:0]``). LEVEL takes its value at the
+edge at which the decoder starts the read, like DROPPED, so a pop or a
+store at that edge is not in it. The port keeps
 2.0's order: one access a cycle over both banks, reads first, and the held
 sample written in a cycle without a read. A read and a write therefore never
 share a cycle, even when they go to different banks, and the boundary
@@ -1444,41 +1469,70 @@ Floorplan
 ~~~~~~~~~
 
 Bank 0 stays where 2.0's buffer is, one channel off the east edge, 400 um
-above the core's south edge. Bank 1 goes directly below it, at the same x and
-one 40 um channel lower, between the DC canceller's write side (north of
-bank 0) and the ``out_*`` pins on the south edge. The band below bank 1 is
-241 um high and holds the output stage and the command logic. The fifth
-macro takes 70,850 um2 of the core, about 4 points of utilization.
+above the core's south edge, in R0 with its pins on its south edge. Bank 1
+goes directly below it at the same x, mirrored (MX) so that its pins face
+north, between the DC canceller's write side (north of bank 0) and the
+``out_*`` pins on the south edge. The two pin rows face each other across
+an 80 um channel, which holds the bank-side logic of the output stage: the
+held sample, the addresses and enables, and both read registers. Wires to
+either bank then never go around a macro, which blocks Metal1 to Metal4.
+The prefetch queue, the output register and the port-side counters sit in
+the band below bank 1, 201 um high, with the command logic, and reach the
+channel through its east and west ends.
+
+The fifth macro takes 70,850 um2, 4.3% of the core. 2.0's cells fill 56.9%
+of the core with its four macros (run signoff-8), and 3.0 adds about 600
+scan flops (the MAC stage, the read registers and the marker flags), about
+1%, so 3.0 is expected at about 62% before repair and 63 to 64% after. The
+outline stays 2.0's, so the starting utilization of 53% no longer sizes the
+core.
 
 Clock tree
 ~~~~~~~~~~
 
 The tree is built as in 2.0. Two parts matter more at 6.25 ns:
 
-- The SRAMs' read data arrives 5.3 to 5.6 ns after their clock pin at the
-  slow corner, and the macros are clocked 0.40 to 0.45 ns ahead of the
-  register mean. Each read register is placed at its macro's output pins so
-  that no repair buffer sits on the read data, and the macro clocks stay at
-  least 0.35 ns ahead. The address, data and enable side of every bank keeps
-  0.6 ns or more, which pays for that lead.
+- The SRAMs' read data arrives 5.15 to 5.57 ns after the clock pin at the
+  slow corner, 5.85 ns with the late derate. With the macro clocked at least
+  0.35 ns ahead of its read register, 0.1875 ns of uncertainty, about
+  0.1 ns of setup and 0.05 ns of clock derate, a read keeps about 0.3 ns,
+  and only if the read register sits at the pins with no repair buffer on
+  the read data (2.0 has a 0.55 ns buffer there). The macros are clocked
+  0.40 to 0.45 ns ahead in 2.0. The address, data and enable side of every
+  bank keeps 0.6 ns or more, which pays for that lead.
+- In 2.0 two tree buffers (0.45 ns) sit between the ``core_clk`` pin and the
+  trunk buffer right inside it. The tree is built from the trunk, so they go.
+- Port registers stay within 0.3 ns of the mean arrival, and the output port
+  registers stay on the free clock. The registers that capture ``out_ready``
+  keep 0.194 ns in 2.0 with a spread of 0.090 ns, so they must not arrive
+  earlier than 0.09 ns before the mean, and the ``out_ready`` class must keep
+  0.1 ns after placement.
 - Port registers stay within 0.3 ns of the mean arrival, and the output port
   registers stay on the free clock.
 
 The insertion delay bound comes from the port budgets. The block's port
 budgets count from its mean clock arrival, so the top balances its branches
-to the AFE and the uplink to the block's insertion delay. The block's
-sign-off sees the OCV of its own tree, but 5% of the matching branch at the
-top is left to the top. We let that take at most half of the setup
-uncertainty that the specification gives the ports (0.1875 ns), so the
-insertion delay is at most 0.094 / 0.05 = 1.87 ns, and the bound is 1.85 ns
-at the slow corner. 2.0's tree has 1.596 ns.
+to the AFE and the uplink to the block's insertion delay I. The block's
+sign-off sees the OCV of its own tree. The top sees 5% of the matching
+branch to the outside part, I + s, and 5% of its own wire into the block's
+clock pin, s, where s runs from the split to the pin. We let that take at
+most half of the setup uncertainty that the specification gives the ports:
+0.05 (I + 2s) <= 0.094 ns. With the split within s = 0.1 ns of the pin,
+which the top must hold, I <= 1.675 ns, and the bound is 1.65 ns at the slow
+corner. At the fast corner the same 5% of about 0.8 ns of tree comes to
+0.05 ns, so the port registers' hold slack at the fast corner must keep
+0.1 ns or more. 2.0's tree has 1.596 ns, which the trunk change above takes
+down by about 0.4 ns.
 
 Scan
 ~~~~
 
 The new registers are scan flops and join the 7 core chains, which are
-stitched again by location. The fifth macro's wrapper holds it disabled in
-scan mode like the others. Shift timing is checked again at 40 ns.
+stitched again by location. Every new gate is a ``cwd_clock_gate`` with its
+test enable on ``scan_en``, so its registers shift. The fifth macro sits
+behind the same wrapper, which holds its enables low in scan mode and ties
+its BIST pins inactive. Shift timing is checked again at 40 ns, and the
+scan shift simulation flushes all 8 chains on the routed netlist.
 
 Expected power
 ~~~~~~~~~~~~~~
@@ -1489,9 +1543,14 @@ about a tenth of the time), the bank registers and the 256 extra marker
 flags (clocked once a sample) add about 0.2 mW, and the second bank adds
 its leakage and nothing per access, since only the bank addressed is
 enabled. Repair at the faster clock adds larger cells and buffers, about
-2.5%. That gives about 30 mW, against the goal of 30.0 mW, so the margin is
-small and power is judged at placement with our own power report, at the
-workload's activity at 160 MHz.
+2.5%. That gives 29.29 + 0.2 = 29.49 mW, and 30.2 mW with the repair, 0.2 mW
+over the goal of 30.0 mW, and the glitch power of the adder trees is not in
+it. Power is therefore judged after placement with our own power report at
+the workload's activity at 160 MHz. If it is over, the candidates, each at
+a cause that the breakdown shows, are the repair's upsizing on paths with
+slack, the clock tree's leaf buffers, and the hold buffers. If the adder
+trees miss timing after placement, a register after level 1 (about 1 mW)
+would put the goal out of reach, so that miss would be listed.
 
 Test
 ~~~~
@@ -1499,5 +1558,10 @@ Test
 ``release3/tb.patch`` changes only the expected REVISION (0x0300), the
 capacity in the overflow, marker-drop and level checks (256 to 512), and the
 case files that those runs read, which the model generates at depth 512
-into ``release3/cases``. The model takes the depth as a parameter and at 256
-regenerates every file of ``tests/cases`` byte for byte.
+into ``tests/cases/release3``. The model takes the depth as a parameter and
+at 256 regenerates every file of ``tests/cases`` byte for byte. The overflow
+run then holds 512 samples and drops the next two, so LEVEL reads 512 and
+both bank steps (255 to 256, 511 to 512) are crossed. The counters' wrap at
+1,024 and the read and write order around the bank steps are checked by a
+unit testbench of the output stage of our own, which runs several thousand
+samples against a queue model.
