@@ -784,6 +784,7 @@ one.
        the slot of a held sample, and the interface does not say at which
        edge LEVEL is taken.
      - Each counter's step is defined, a read is issued only below
-       ``stored_count``, and LEVEL is taken at the read's start edge.
+       ``stored_count``, LEVEL counts a sample from its arrival to its
+       transfer, and it is taken at the read's start edge.
      - the output stage's unit testbench (an assertion that no read reaches
        a held slot)

@@ -1440,12 +1440,15 @@ Sample n goes to bank n[8] at address n[7:0]. The output stage counts
 samples with four counters, 10 bits wide and modulo 1,024: ``stored_count``
 steps when the held sample is written into its bank, ``issued_count`` when
 a read is issued, ``queued_count`` when read data enters the prefetch queue
-and ``popped_count`` when a sample is taken at the port. A read is issued
-only while ``issued_count`` differs from ``stored_count``, so it never
-reaches the slot of a sample that is still held. The marker flags become
-512 and LEVEL 10 bits (0 to 512, ``[9:0]``). LEVEL takes its value at the
-edge at which the decoder starts the read, like DROPPED, so a pop or a
-store at that edge is not in it. The port keeps
+and ``popped_count`` when a sample moves from the queue into the output
+register. A read is issued only while ``issued_count`` differs from
+``stored_count``, so it never reaches the slot of a sample that is still
+held. The marker flags become 512 and LEVEL 10 bits (0 to 512, ``[9:0]``).
+LEVEL counts a sample from the edge that takes it into the holding register
+to the edge that transfers it at the port, so it is ``stored_count`` minus
+``popped_count``, plus the held sample and the sample in the output
+register. It takes its value at the edge at which the decoder starts the
+read, like DROPPED, so an arrival or a transfer at that edge is not in it. The port keeps
 2.0's order: one access a cycle over both banks, reads first, and the held
 sample written in a cycle without a read. A read and a write therefore never
 share a cycle, even when they go to different banks, and the boundary
@@ -1480,12 +1483,15 @@ The prefetch queue, the output register and the port-side counters sit in
 the band below bank 1, 201 um high, with the command logic, and reach the
 channel through its east and west ends.
 
-The fifth macro takes 70,850 um2, 4.3% of the core. 2.0's cells fill 56.9%
-of the core with its four macros (run signoff-8), and 3.0 adds about 600
-scan flops (the MAC stage, the read registers and the marker flags), about
-1%, so 3.0 is expected at about 62% before repair and 63 to 64% after. The
-outline stays 2.0's, so the starting utilization of 53% no longer sizes the
-core.
+The fifth macro takes 70,850 um2, 4.3% of the core. 2.0's RTL placed in
+3.0's flow fills 55.1% of the core with four macros, and 3.0 adds the fifth
+and about 600 scan flops (the MAC stage, the read registers and the marker
+flags, about 1%), so 3.0 is expected at about 61% placed and 62 to 63%
+after the tree and repair. The outline stays 2.0's, so the starting
+utilization of 53% no longer sizes the core, and the floorplan check takes
+61% as its target. The power grid adds a TopMetal1 piece to each supply pin
+in the channel east of bank 1, as it has east of bank 0. Every supply shape
+and every signal pin of 2.0 stays as it was.
 
 Clock tree
 ~~~~~~~~~~

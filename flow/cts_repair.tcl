@@ -11,6 +11,41 @@ proc center_of {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Clock root
+# The tree builder puts buffers between the core_clk pin and the trunk
+# buffers right inside it, which adds about 0.4 ns of insertion delay for
+# a wire of a few microns. With CLOCK_ROOT_DIRECT set they go, and the pin
+# drives the trunk again.
+if {[info exists ::env(CLOCK_ROOT_DIRECT)] && $::env(CLOCK_ROOT_DIRECT)} {
+    set port_net [[$block findBTerm core_clk] getNet]
+    set net $port_net
+    set root_buffers {}
+    while 1 {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        if {[string match *clock_trunk* [$inst getName]]} break
+        lappend root_buffers $inst
+        set net [[$inst findITerm X] getNet]
+    }
+    if {[llength $root_buffers]} {
+        set trunk_loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        foreach iterm $trunk_loads {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+        foreach inst $root_buffers {
+            set output_net [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            if {[llength [$output_net getITerms]] == 0} { odb::dbNet_destroy $output_net }
+        }
+        utl::info FLW 43 "[llength $root_buffers] buffers removed between core_clk and [llength $trunk_loads] trunk buffers"
+    } else {
+        utl::warn FLW 44 "no buffer between core_clk and the trunk"
+    }
+}
+
 # Small clocks
 # The tree builder may leave a gate or port that clocks only a few registers
 # without a tree. Such a net gets buffers of its own, at most 8 loads each,

@@ -82,3 +82,33 @@ set buffer_box [$output_buffer getBBox]
 set blockage [odb::dbBlockage_create $block [$buffer_box xMax] [$buffer_box yMin] \
     [$core xMax] [$buffer_box yMax]]
 $blockage setSoft
+
+# Second output bank
+# A buffer of two banks has bank 1 directly below bank 0, flush with its
+# east side and mirrored, so that the pin rows of both banks face each other
+# across MACRO_OUTPUT_BANK_CHANNEL um. That channel holds the logic at their
+# pins, so no wire to either bank runs around a macro. Without
+# MACRO_OUTPUT_BUFFER_1 (unset or empty) the buffer is one macro and nothing
+# here runs.
+if {[info exists ::env(MACRO_OUTPUT_BUFFER_1)] && $::env(MACRO_OUTPUT_BUFFER_1) ne ""} {
+    set output_bank [find_macro $::env(MACRO_OUTPUT_BUFFER_1)]
+    set master [$output_bank getMaster]
+    set bank_channel [to_dbu $::env(MACRO_OUTPUT_BANK_CHANNEL)]
+    set bank_y [expr {[$buffer_box yMin] - $bank_channel - [$master getHeight]}]
+    if {$bank_y - $halo < [$core yMin]} {
+        utl::error FLW 22 "the band below the output buffer leaves no room for its second bank"
+    }
+    $output_bank setOrient MX
+    $output_bank setLocation [expr {[$buffer_box xMax] - [$master getWidth]}] $bank_y
+    $output_bank setPlacementStatus FIRM
+
+    set box [$output_bank getBBox]
+    if {[$box yMax] != [$buffer_box yMin] - $bank_channel || [$box xMax] != [$buffer_box xMax]} {
+        utl::error FLW 23 "second output bank placed at ([$box xMin] [$box yMin]) instead of below the first"
+    }
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
+    $blockage setSoft
+}

@@ -1,5 +1,8 @@
 # Floorplan and scan check of the placed design against the flow's settings
-# PIN_LISTS may name other pin lists than the flow's.
+# PIN_LISTS may name other pin lists than the flow's,
+# MACRO_OUTPUT_BUFFER, MACRO_OUTPUT_BUFFER_1 and MACRO_OUTPUT_BANK_CHANNEL
+# the banks of an output buffer in two, and FLOORPLAN_UTILIZATION another
+# target.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
@@ -24,6 +27,9 @@ foreach line [split $text "\n"] {
     }
 }
 if {[info exists ::env(PIN_LISTS)]} { dict set settings PIN_LISTS $::env(PIN_LISTS) }
+foreach name {MACRO_OUTPUT_BUFFER MACRO_OUTPUT_BUFFER_1 MACRO_OUTPUT_BANK_CHANNEL FLOORPLAN_UTILIZATION} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { dict set settings $name $::env($name) }
+}
 
 # Layout
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -71,7 +77,14 @@ foreach name {MACRO_STATE_I MACRO_COEFFICIENTS MACRO_STATE_Q} {
     if {$inst ne ""} { lappend north $inst }
 }
 set output_buffer [macro [dict get $settings MACRO_OUTPUT_BUFFER]]
-check [expr {$output_buffer ne "" && [llength $macros] == 4}] "output buffer found, four macros in all"
+if {[dict exists $settings MACRO_OUTPUT_BUFFER_1]} {
+    set output_bank [macro [dict get $settings MACRO_OUTPUT_BUFFER_1]]
+    check [expr {$output_buffer ne "" && $output_bank ne "" && [llength $macros] == 5}] \
+        "output buffer found in two banks, five macros in all"
+} else {
+    set output_bank ""
+    check [expr {$output_buffer ne "" && [llength $macros] == 4}] "output buffer found, four macros in all"
+}
 
 foreach inst $macros {
     set box [$inst getBBox]
@@ -103,6 +116,15 @@ if {$output_buffer ne ""} {
     check [expr {abs($east_channel - [dict get $settings MACRO_CHANNEL]) < 1}] \
         [format "channel of %.1f um east of the output buffer" $east_channel]
     check [expr {abs($band - [dict get $settings MACRO_OUTPUT_BAND]) < 4}] [format "band of %.1f um below the output buffer" $band]
+}
+if {$output_buffer ne "" && $output_bank ne ""} {
+    set box [$output_buffer getBBox]
+    set bank_box [$output_bank getBBox]
+    set gap [um [expr {[$box yMin] - [$bank_box yMax]}]]
+    check [expr {[$bank_box xMax] == [$box xMax]}] "second output bank flush with the east side of the first"
+    check [expr {[$output_bank getOrient] eq "MX"}] "second output bank mirrored, its pins facing the first"
+    check [expr {abs($gap - [dict get $settings MACRO_OUTPUT_BANK_CHANNEL]) < 1}] \
+        [format "channel of %.1f um between the output banks" $gap]
 }
 
 # Halos and channel blockages

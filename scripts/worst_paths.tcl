@@ -14,15 +14,31 @@ foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} 
     read_liberty $sram/lib/${macro}_$macro_corner.lib
 }
 read_def $::env(ROUTED_DEF)
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
+
+# Clocks
+# A layout without its clock tree (CLOCKS=ideal) is timed with ideal clocks.
+set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
+if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(MODE_SDC)
+    set_propagated_clock [all_clocks]
+} elseif {$clocks eq "ideal"} {
+    read_sdc $::env(MODE_SDC)
+} else {
+    puts "FAIL: CLOCKS is $clocks, not ideal or propagated"
+    exit 1
+}
 
 # Parasitics of the corner
 # The SPEF is the hand-off's, extracted by OpenROAD from the same DEF and
-# scaled to the corner as the sign-off does.
+# scaled to the corner as the sign-off does. Before routing
+# (PARASITICS=placement) the wires are estimated from the placement.
 source $platform/setRC.tcl
-read_spef $::env(READ_SPEF)
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(READ_SPEF)
+}
 
 # Unit of a pin: the top-level instance, with the generate index for lanes
 proc unit_of {pin} {
