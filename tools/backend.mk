@@ -11,6 +11,11 @@
 PROJECT_DIR ?= $(CURDIR)
 include flow/backend.mk
 
+# Constraints by mode
+# A speed grade of its own gives its functional constraints as FUNC_SDC.
+FUNC_SDC := constraints/cwd_rx_func.sdc
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/cwd_rx_$(1).sdc)
+
 ROUTE_DIR := build/route
 PLACE_DEF := build/flow/place.def
 PLACE_RESULTS := build/flow/orfs/results/ihp-sg13g2/cwd_rx/base
@@ -30,7 +35,7 @@ run_laypnr = $(LAYPNR) -threads $(FLOW_THREADS) -exit $(1) > $(ROUTE_DIR)/$(2).l
 
 # Content sums
 $(ROUTE_DIR)/sums/cts.sum: FORCE $(PLACE_DEF) $(BACKEND_SETTINGS) flow/cts_prepare.tcl flow/cts_repair.tcl \
-		constraints/cwd_rx_func.sdc constraints/cwd_rx_shift.sdc
+		$(FUNC_SDC) constraints/cwd_rx_shift.sdc
 	$(content_sum)
 $(ROUTE_DIR)/sums/grt.sum: FORCE $(ROUTE_DIR)/cts.def $(BACKEND_SETTINGS) flow/layers.tcl flow/route_repair.tcl \
 		flow/port_diodes.tcl
@@ -38,14 +43,17 @@ $(ROUTE_DIR)/sums/grt.sum: FORCE $(ROUTE_DIR)/cts.def $(BACKEND_SETTINGS) flow/l
 $(ROUTE_DIR)/sums/route.sum: FORCE $(ROUTE_DIR)/grt.txt $(BACKEND_SETTINGS)
 	$(content_sum)
 $(ROUTE_DIR)/sums/eco.sum: FORCE $(ROUTE_DIR)/route.txt $(BACKEND_SETTINGS) flow/eco.tcl \
-		constraints/cwd_rx_func.sdc constraints/cwd_rx_shift.sdc
+		$(FUNC_SDC) constraints/cwd_rx_shift.sdc
 	$(content_sum)
 
 # Clock tree
 .PHONY: cts
 cts: $(ROUTE_DIR)/cts.def
+# A new tree removes the later databases, so the later stages' sums go too,
+# even when the tree's DEF comes out the same.
 $(ROUTE_DIR)/cts.def: $(ROUTE_DIR)/sums/cts.sum
 	rm -rf $(STAGE_RESULTS) $(STAGE_LOGS) $(STAGE_REPORTS)
+	rm -f $(ROUTE_DIR)/sums/grt.sum $(ROUTE_DIR)/sums/route.sum $(ROUTE_DIR)/sums/eco.sum
 	mkdir -p $(STAGE_RESULTS) $(ROUTE_DIR)
 	cp $(PLACE_RESULTS)/3_place.odb $(PLACE_RESULTS)/3_place.sdc $(STAGE_RESULTS)/
 	$(call run_stage,do-cts,cts)
@@ -92,8 +100,8 @@ $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds &: $(ROUTE_DIR)/eco.txt
 # Final timing with extracted parasitics, both corners, each mode
 .PHONY: final-timing
 final-timing: $(foreach mode,$(MODES),$(ROUTE_DIR)/timing_final_$(mode).txt)
-$(ROUTE_DIR)/timing_final_%.txt: $(ROUTE_DIR)/final.def constraints/cwd_rx_%.sdc flow/route_report.tcl
-	STAGE_ODB=$(STAGE_RESULTS)/6_final.odb MODE_SDC=constraints/cwd_rx_$*.sdc PARASITICS=extracted \
+$(ROUTE_DIR)/timing_final_%.txt: $(ROUTE_DIR)/final.def $(FUNC_SDC) constraints/cwd_rx_shift.sdc flow/route_report.tcl
+	STAGE_ODB=$(STAGE_RESULTS)/6_final.odb MODE_SDC=$(call mode_sdc,$*) PARASITICS=extracted \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route_report.tcl > $@.log 2>&1
 	@grep -v "^read " $@.log > $@
 	@grep -E "^worst" $@ | sed 's/^/$*: /'

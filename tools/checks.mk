@@ -7,15 +7,19 @@
 CHECK_THREADS := 2
 CHECK_LAYPNR = $(LAYPNR) -threads $(CHECK_THREADS) -exit
 
+# Macro names that differ from the flow's, as the floorplan check's
+# environment (release 3.0 names the banks of its output buffer here)
+FLOORPLAN_CHECK_SETTINGS :=
+
 # Floorplan and scan check of the placed design
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(PLACE_DEF)
-	PLACED_DEF=$< $(CHECK_LAYPNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	$(FLOORPLAN_CHECK_SETTINGS) PLACED_DEF=$< $(CHECK_LAYPNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(FAIL|floorplan check)" $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # The check has to fail on pin lists in which two AFE pins are swapped.
 check-floorplan-bad: $(PLACE_DEF)
-	if PLACED_DEF=$< PIN_LISTS="tests/cases/pins_afe_swapped.txt flow/pins_uplink.txt" \
+	if $(FLOORPLAN_CHECK_SETTINGS) PLACED_DEF=$< PIN_LISTS="tests/cases/pins_afe_swapped.txt flow/pins_uplink.txt" \
 		$(CHECK_LAYPNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
 		echo "floorplan check passed a swapped pin list"; exit 1; fi
 	grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log
@@ -48,8 +52,8 @@ $(CLOCK_SPEF): $(ROUTE_DIR)/final.def scripts/clock_report.tcl
 
 clock-report: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS_CHECKED),$(ROUTE_DIR)/clock_$(mode)_$(corner).txt))
 $(ROUTE_DIR)/clock_%.txt: $(ROUTE_DIR)/final.def $(CLOCK_SPEF) scripts/clock_report.tcl
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	ROUTED_DEF=$< READ_SPEF=$(CLOCK_SPEF) CORNER=$$corner MODE_SDC=constraints/cwd_rx_$$mode.sdc \
+	corner=$(word 2,$(subst _, ,$*)); \
+	ROUTED_DEF=$< READ_SPEF=$(CLOCK_SPEF) CORNER=$$corner MODE_SDC=$(call mode_sdc,$(word 1,$(subst _, ,$*))) \
 		$(CLOCK_LIMITS) $(CHECK_LAYPNR) scripts/clock_report.tcl > $@.log 2>&1; \
 		status=$$?; grep -E "^(pass|FAIL|info|core_clk|fabric_clk|clock report)" $@.log | tee $@.new; \
 		[ $$status -eq 0 ] && mv $@.new $@

@@ -37,7 +37,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(FLOW_DIR)/sums/synth.sum: FORCE $(RTL_FILES) $(SYNTHESIS_SCRIPTS) constraints/cwd_rx_func.sdc
+$(FLOW_DIR)/sums/synth.sum: FORCE $(RTL_FILES) $(SYNTHESIS_SCRIPTS) $(FUNC_SDC)
 	$(content_sum)
 $(FLOW_DIR)/sums/floorplan.sum: FORCE $(FLOW_DIR)/synth/cwd_rx.v $(FLOORPLAN_INPUTS)
 	$(content_sum)
@@ -206,8 +206,8 @@ $(FLOW_DIR)/equivalence_place.pass: $(FLOW_DIR)/synth/cwd_rx.v $(FLOW_DIR)/place
 # constraint reaches, fails the step.
 .PHONY: timing
 timing: $(FLOW_DIR)/timing_func.txt $(FLOW_DIR)/timing_shift.txt
-$(FLOW_DIR)/timing_%.txt: $(FLOW_DIR)/place.def constraints/cwd_rx_%.sdc flow/report_timing.tcl
-	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb MODE_SDC=constraints/cwd_rx_$*.sdc \
+$(FLOW_DIR)/timing_%.txt: $(FLOW_DIR)/place.def $(FUNC_SDC) constraints/cwd_rx_shift.sdc flow/report_timing.tcl
+	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb MODE_SDC=$(call mode_sdc,$*) \
 		$(LAYPNR) -exit flow/report_timing.tcl > $@.log 2>&1
 	@grep -v "^read " $@.log > $@
 	@grep -E "^(worst slack|tns)" $@

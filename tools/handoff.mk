@@ -57,12 +57,12 @@ views: handoff
 $(HANDOFF_DIR)/cwd_rx.gds: $(handoff_gds)
 	@mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF_DIR)/cwd_rx_%.sdc: constraints/cwd_rx_%.sdc
+$(HANDOFF_DIR)/cwd_rx_%.sdc: $(FUNC_SDC) constraints/cwd_rx_shift.sdc
 	@mkdir -p $(dir $@)
-	cp $< $@
-$(HANDOFF_DIR)/views_%.sdc: constraints/cwd_rx_%.sdc
+	cp $(call mode_sdc,$*) $@
+$(HANDOFF_DIR)/views_%.sdc: $(FUNC_SDC) constraints/cwd_rx_shift.sdc
 	@mkdir -p $(dir $@)
-	grep -v "^set_driving_cell" $< > $@
+	grep -v "^set_driving_cell" $(call mode_sdc,$*) > $@
 
 # Abstract and netlist
 $(HANDOFF_DIR)/abstract.lef $(HANDOFF_DIR)/cwd_rx.v &: $(handoff_def) flow/handoff.tcl

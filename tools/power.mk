@@ -60,7 +60,7 @@ power-activity: $(abspath $(POWER_BENCH) $(activity_netlist))
 .PHONY: power-report
 power-report:
 	@mkdir -p $(REPORT)
-	@POWER_DEF=$(DEF) POWER_SPEF=$(SPEF) POWER_SDC=constraints/cwd_rx_func.sdc POWER_ACTIVITY=$(ACTIVITY) \
+	@POWER_DEF=$(DEF) POWER_SPEF=$(SPEF) POWER_SDC=$(FUNC_SDC) POWER_ACTIVITY=$(ACTIVITY) \
 		POWER_REPORT_DIR=$(REPORT) POWER_HELD_LOW="$(HELD_LOW)" $(power_script) > $(REPORT)/power.log 2>&1; \
 		status=$$?; grep -E "^(info|power|FAIL)" $(REPORT)/power.log | tee $(REPORT)/power.txt; exit $$status
 
@@ -128,7 +128,7 @@ power-report-bad: $(POWER_RESULTS)/workload/activity.saif
 grid_activity = $(if $(ACTIVITY),$(ACTIVITY),$(POWER_RESULTS)/workload/activity.saif)
 grid_spef = $(if $(filter command line,$(origin SPEF)),$(SPEF),$(if $(DEF),,$(ECO2_DIR)/handoff/cwd_rx_slow.spef))
 GRID_ACTIVITY_RUN = ROUTED_DEF=$(power_def) GRID_SPEF=$(grid_spef) GRID_ACTIVITY=$(grid_activity) \
-	MODE_SDC=constraints/cwd_rx_func.sdc openroad -threads $(POWER_THREADS) -no_splash -exit scripts/grid_current.tcl
+	MODE_SDC=$(FUNC_SDC) openroad -threads $(POWER_THREADS) -no_splash -exit scripts/grid_current.tcl
 
 .PHONY: grid-current-activity grid-current-activity-bad
 grid-current-activity: $(grid_activity)

@@ -114,9 +114,10 @@ doc/spare_table_2.0.rst: $(R2_ROUTE)/final.def scripts/spare_table.tcl
 R2_OUTLINE_REFERENCE := release2/outline_1.2.txt
 r2_outline = sed -n -e '/^DIEAREA/p' -e '/^ROW /p' -e '/^PINS /,/^END PINS/p' $(1) | sed 's/ + NET [^ ]*//'
 
-# $(call r2_outline_check,DEF,REFERENCE,OUTLINE TEXT)
+# $(call r2_outline_check,DEF,REFERENCE,OUTLINE TEXT[,OUTLINE FUNCTION]), the
+# function r2_outline unless another is named
 r2_outline_check = ( { test -s $(1) && test -s $(2); } || { echo "FAIL: $(1) or $(2) is missing"; exit 1; }; \
-	$(call r2_outline,$(1)) > $(3).new; grep -v '^\#' $(2) > $(3).start; \
+	$(call $(or $(4),r2_outline),$(1)) > $(3).new; grep -v '^\#' $(2) > $(3).start; \
 	for file in $(3).new $(3).start; do for section in '^DIEAREA' '^ROW ' '^PINS ' '^END PINS'; do \
 		grep -q "$$section" $$file || { echo "FAIL: no $$section in $$file"; exit 1; }; done; done; \
 	diff $(3).start $(3).new > $(3).diff \
@@ -208,12 +209,12 @@ r2-power-workload r2-power-frozen: r2-handoff r2-src
 r2-grid-current-activity: r2-handoff r2-src
 	$(MAKE) --no-print-directory grid-current-activity $(R2_POWER) SPEF=$(R2_DIR)/handoff/cwd_rx_slow.spef
 
-# From a clean checkout: 1.0, 1.1 and 1.2 rebuilt and checked against their
-# released DEFs, the outline reference of 2.0 checked against 1.2's DEF,
-# then 2.0 from its RTL to its views, its sign-off and our own checks on it.
-# A failing sign-off does not stop the checks that follow it.
-.PHONY: signoff
-signoff:
+# Release 2.0 from a clean checkout: 1.0, 1.1 and 1.2 rebuilt and checked
+# against their released DEFs, the outline reference of 2.0 checked against
+# 1.2's DEF, then 2.0 from its RTL to its views, its sign-off and our own
+# checks on it. A failing sign-off does not stop the checks that follow it.
+.PHONY: signoff-2.0 r2-layout-check
+signoff-2.0:
 	$(MAKE) --no-print-directory base-check
 	$(MAKE) --no-print-directory eco1-check
 	$(MAKE) --no-print-directory eco2-check
@@ -228,6 +229,19 @@ signoff:
 	$(MAKE) --no-print-directory r2-power-frozen
 	$(MAKE) --no-print-directory r2-grid-current-activity
 	@tail -1 $(R2_DIR)/signoff.log | grep -q "SIGNOFF PASS"
+
+# The rebuilt 2.0 layout has to be the released one
+r2-layout-check: r2-final
+	sha256sum -c release2/layout.sha256
+
+# That check has to fail on another layout's final DEF, here 1.2's.
+.PHONY: r2-layout-check-bad
+r2-layout-check-bad: $(abspath $(R2_START_DEF))
+	@mkdir -p $(R2_DIR)/bad
+	@sed 's|  .*$$|  $(R2_START_DEF)|' release2/layout.sha256 > $(R2_DIR)/bad/layout.sha256
+	@if sha256sum --quiet -c $(R2_DIR)/bad/layout.sha256 2>/dev/null; then \
+		echo "r2-layout-check passed a layout that is not release 2.0"; exit 1; fi
+	@echo "r2-layout-check fails on $(R2_START_DEF), as it must"
 
 # Worst paths of the routed 2.0 layout, by the rules of 1.0. PATH_RUNS is
 # set in reports.mk, which is read after this file.

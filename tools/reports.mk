@@ -12,13 +12,13 @@ PATH_RUNS := func_slow func_fast shift_slow shift_fast
 # engine gave 12.0 mW of sequential internal power against OpenSTA's 20.8,
 # and its grid solver built 52,438 resistors for VDD where OpenROAD's, which
 # the sign-off uses, builds 228,600.
-GRID_RUN = ROUTED_DEF=$< MODE_SDC=constraints/cwd_rx_func.sdc REPORT_DIR=$(REPORT_DIR)/grid \
+GRID_RUN = ROUTED_DEF=$< MODE_SDC=$(FUNC_SDC) REPORT_DIR=$(REPORT_DIR)/grid \
 	openroad -threads $(REPORT_THREADS) -no_splash -exit scripts/grid_current.tcl
 GRID_LINES := ^(info|pass|FAIL)
 
 .PHONY: grid-current grid-feeds grid-current-bad
 grid-current: $(REPORT_DIR)/grid_current.txt
-$(REPORT_DIR)/grid_current.txt: $(ROUTE_DIR)/final.def scripts/grid_current.tcl constraints/cwd_rx_func.sdc
+$(REPORT_DIR)/grid_current.txt: $(ROUTE_DIR)/final.def scripts/grid_current.tcl $(FUNC_SDC)
 	@mkdir -p $(REPORT_DIR)/grid
 	GRID_POWER_MW=$(WORKLOAD_POWER_MW) GRID_FEED=pins $(GRID_RUN) > $@.log 2>&1; \
 		status=$$?; grep -E "$(GRID_LINES)" $@.log | tee $@.new; \
@@ -29,7 +29,7 @@ $(REPORT_DIR)/grid_current.txt: $(ROUTE_DIR)/final.def scripts/grid_current.tcl 
 # every strap in um.
 GRID_FEEDS := ends south 200 100 50
 grid-feeds: $(foreach feed,$(GRID_FEEDS),$(REPORT_DIR)/grid_feed_$(feed).txt)
-$(REPORT_DIR)/grid_feed_%.txt: $(ROUTE_DIR)/final.def scripts/grid_current.tcl constraints/cwd_rx_func.sdc
+$(REPORT_DIR)/grid_feed_%.txt: $(ROUTE_DIR)/final.def scripts/grid_current.tcl $(FUNC_SDC)
 	@mkdir -p $(REPORT_DIR)/grid
 	GRID_POWER_MW=$(WORKLOAD_POWER_MW) GRID_FEED=$* GRID_NETS=VDD $(GRID_RUN) > $@.log 2>&1; \
 		status=$$?; grep -E "$(GRID_LINES)" $@.log | tee $@.new; \
@@ -40,7 +40,7 @@ $(REPORT_DIR)/grid_feed_%.txt: $(ROUTE_DIR)/final.def scripts/grid_current.tcl c
 # fault.
 grid-current-bad: $(ROUTE_DIR)/final.def
 	@mkdir -p $(REPORT_DIR)/grid_bad
-	if ROUTED_DEF=$< MODE_SDC=constraints/cwd_rx_func.sdc REPORT_DIR=$(REPORT_DIR)/grid_bad \
+	if ROUTED_DEF=$< MODE_SDC=$(FUNC_SDC) REPORT_DIR=$(REPORT_DIR)/grid_bad \
 		GRID_POWER_MW=$(WORKLOAD_POWER_MW) GRID_NETS=VDD GRID_LIMITS=tests/cases/grid_limits_low.lef \
 		openroad -threads $(REPORT_THREADS) -no_splash -exit scripts/grid_current.tcl > $(REPORT_DIR)/grid_bad.log 2>&1; then \
 		echo "grid current check passed limits a twentieth of the kit's"; exit 1; fi
@@ -58,11 +58,11 @@ runs/worst-paths.txt: $(foreach run,$(PATH_RUNS),$(REPORT_DIR)/paths_$(run).txt)
 # because laypnr's extraction gives a via stack too little resistance.
 PATH_SPEFS := $(HANDOFF_DIR)/cwd_rx_slow.spef $(HANDOFF_DIR)/cwd_rx_fast.spef
 $(REPORT_DIR)/paths_%.txt: $(ROUTE_DIR)/final.def $(PATH_SPEFS) scripts/worst_paths.tcl \
-		constraints/cwd_rx_func.sdc constraints/cwd_rx_shift.sdc
+		$(FUNC_SDC) constraints/cwd_rx_shift.sdc
 	@mkdir -p $(REPORT_DIR)
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	corner=$(word 2,$(subst _, ,$*)); \
 	ROUTED_DEF=$< READ_SPEF=$(HANDOFF_DIR)/cwd_rx_$$corner.spef CORNER=$$corner \
-		MODE_SDC=constraints/cwd_rx_$$mode.sdc REPORT_DIR=$(REPORT_DIR) \
+		MODE_SDC=$(call mode_sdc,$(word 1,$(subst _, ,$*))) REPORT_DIR=$(REPORT_DIR) \
 		$(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit scripts/worst_paths.tcl > $@.log 2>&1; \
 		status=$$?; grep -E "^(mode|setup|hold|units|  |FAIL)" $@.log > $@.new; \
 		[ $$status -eq 0 ] && mv $@.new $@
