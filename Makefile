@@ -4,7 +4,7 @@
 
 .DEFAULT_GOAL := help
 include $(sort $(wildcard tools/*.mk))
-include mk/power.mk mk/release2.mk
+include mk/power.mk mk/release2.mk mk/model3.mk
 
 .PHONY: help
 help:

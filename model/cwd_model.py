@@ -36,6 +36,7 @@ STEER = 0x200
 CONFIG_REGISTERS = {CTRL, INC_HI, DC_CFG, DC_CLEAR}
 DC_CFG_RESET = 0x0C04
 BUFFER_DEPTH = 256
+RELEASE3_BUFFER_DEPTH = 512
 
 # Lane tables, 9-bit signed
 _angle = 2 * np.pi * np.arange(256) / 256
@@ -300,3 +301,18 @@ class OutputBuffer:
 
     def pop(self):
         return self.entries.pop(0)
+
+
+def stalled_uplink(markers, depth, resume):
+    """Stored samples (index, marker) and dropped indices when the uplink takes
+    nothing until sample resume is made and every word from then on."""
+    buffer = OutputBuffer(depth)
+    stored = []
+    dropped = []
+    for index, marker in enumerate(markers):
+        if index >= resume:
+            while buffer.entries:
+                stored.append(buffer.pop())
+        if not buffer.push(index, marker):
+            dropped.append(index)
+    return stored + buffer.entries, dropped

@@ -375,6 +375,36 @@ def test_output_buffer():
     assert buffer.pop() == (0, True)
     assert buffer.push(260, False) and buffer.entries[-1] == (260, True)
 
+    buffer = cm.OutputBuffer(cm.RELEASE3_BUFFER_DEPTH)
+    stored = [buffer.push(n, n == 513) for n in range(516)]
+    assert stored == [True] * 512 + [False] * 4 and buffer.overflow
+    assert buffer.pop() == (0, False)
+    assert buffer.push(516, False) and buffer.entries[-1] == (516, True) and len(buffer.entries) == 512
+
+
+def test_buffer_depth():
+    base = {case.name: case for case in gen_cases.cases()}
+    for depth in (cm.BUFFER_DEPTH, cm.RELEASE3_BUFFER_DEPTH, 300):
+        deep = {case.name: case for case in gen_cases.cases(depth)}
+        assert deep.keys() == base.keys()
+        for name, case in deep.items():
+            if name not in gen_cases.BUFFER_CASES:
+                assert case.param_words() == base[name].param_words(), (depth, name)
+        assert deep["overflow"].samples == depth + 4 and deep["marker_drop"].samples == depth + 8
+        assert (depth, cm.DC_CLEAR, 1) in deep["marker_drop"].writes
+
+        # the stall of the bench drops two samples, and the clear's marker lands on the next one
+        for name, marks in (("overflow", [0, 100]), ("marker_drop", [0, depth + 2])):
+            case = deep[name]
+            plan = cm.schedule(case.writes, case.samples)
+            stored, dropped = cm.stalled_uplink(plan.marker, depth, depth + 2)
+            assert dropped == [depth, depth + 1], (depth, name, dropped)
+            assert [index for index, _ in stored] == list(range(depth)) + list(range(depth + 2, case.samples))
+            assert [index for index, marker in stored if marker] == marks, (depth, name)
+
+    assert cm.stalled_uplink([False] * 20, 8, 20)[1] == list(range(8, 20))
+    assert cm.stalled_uplink([False] * 20, 8, 0) == ([(n, False) for n in range(20)], [])
+
 
 def test_case_files_current():
     files = gen_cases.generate(log=lambda line: None)
@@ -382,6 +412,25 @@ def test_case_files_current():
     for name, text in files.items():
         path = gen_cases.CASES_DIR / name
         assert path.exists() and path.read_text() == text, f"{name} is out of date, run model/gen_cases.py"
+
+
+def test_release3_case_files_current():
+    files = gen_cases.generate(log=lambda line: None, depth=cm.RELEASE3_BUFFER_DEPTH, buffer_only=True)
+    assert files is not None
+    expected = {f"{name}.{kind}.hex" for name in gen_cases.BUFFER_CASES for kind in ("param", "expect")}
+    assert set(files) == expected, sorted(files)
+    for name, text in files.items():
+        path = gen_cases.RELEASE3_CASES_DIR / name
+        assert path.exists() and path.read_text() == text, \
+            f"{name} is out of date, run make model3"
+
+    # The data path knows nothing of the buffer, so the samples before the
+    # 2.0 length, and before the clear of marker_drop, are those of 2.0.
+    common = {"overflow": 260, "marker_drop": 256}
+    for name, count in common.items():
+        deep = files[f"{name}.expect.hex"].splitlines()
+        base = (gen_cases.CASES_DIR / f"{name}.expect.hex").read_text().splitlines()
+        assert deep[:count + 1] == base[:count + 1], name
 
 
 def main():
