@@ -27,10 +27,11 @@ R3_RTL := $(sort $(wildcard $(R3_RTL_DIR)/*.sv))
 R3_OUTPUT_BANKS ?= $(if $(filter release2/rtl,$(R3_RTL_DIR)),1,2)
 
 # The bench of 3.0 is that of 2.0 with release3/tb.patch, once that patch
-# exists, and reads the case files of release3/cases beside tests/cases.
+# exists, and reads the case files of tests/cases/release3 beside the
+# others of tests/cases.
 comma := ,
 R3_TB_PATCHES := eco/tb.patch eco/tb2.patch release2/tb.patch $(wildcard release3/tb.patch)
-R3_BENCH_DATA := "tests/cases"$(if $(wildcard release3/cases),$(comma) "release3/cases")
+R3_BENCH_DATA := "tests/cases"
 
 # Inputs of the stages that differ from 1.0, as for 2.0
 R3_FLOORPLAN_INPUTS := release3/config.mk release2/config.mk flow/config.mk flow/revision_keep.tcl \
