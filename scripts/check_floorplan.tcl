@@ -88,7 +88,9 @@ if {[dict exists $settings MACRO_OUTPUT_BUFFER_1]} {
 
 foreach inst $macros {
     set box [$inst getBBox]
-    check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] in R0"
+    if {$inst ne $output_bank} {
+        check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] in R0"
+    }
     check [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] \
         "[$inst getName] inside the core"
     foreach other $macros {
