@@ -788,3 +788,63 @@ one.
        transfer, and it is taken at the read's start edge.
      - the output stage's unit testbench (an assertion that no read reaches
        a held slot)
+
+The patch ``release3/tb.patch`` changes these hunks of 2.0's testbench
+(line numbers in the bench after the three earlier patches). Besides the
+overflow, marker-drop and level checks, the ``dropped`` run fills the
+buffer before its drops, so its capacity changes too (hunks 7 to 9), and
+the runs that fill 512 samples need more samples per case and longer
+watchdogs (hunks 1 and 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hunk
+     - Lines
+     - Change
+     - Reason
+   * - 1
+     - 8 to 10
+     - ``MAX_SAMPLES`` 512 to 1,024, and the folder of the 3.0 cases
+     - the 3.0 cases hold 516 and 520 samples
+   * - 2
+     - 22
+     - REVISION 0x0200 to 0x0300
+     - the release number
+   * - 3
+     - 720 to 731
+     - ``overflow`` and ``marker_drop`` read from ``tests/cases/release3``
+     - only these two cases follow the depth
+   * - 4, 5
+     - 1240 to 1257
+     - ``test_overflow``: drops at 512 and 513, 514 frames waited, LEVEL
+       read as 512
+     - capacity
+   * - 6
+     - 1276 to 1305
+     - the settled-value loop over 512 stored samples; ``marker_drop``'s
+       drops at 512 and 513, markers at 512 and 514
+     - capacity
+   * - 7
+     - 1397
+     - the stall before drops fills 512 samples
+     - capacity, in ``dropped`` and ``saturation``
+   * - 8, 9
+     - 1459 to 1473
+     - ``dropped``: first drop at sample 515, sweep from 531
+     - capacity
+   * - 10
+     - 1563
+     - comment: release 3.0
+     -
+   * - 11
+     - 1970 to 1973
+     - watchdogs: ``overflow`` and ``marker_drop`` 1.6 million cycles,
+       ``dropped`` 2.8 million, ``saturation`` 512 + 65,536 frames
+     - the longer runs (``dropped`` takes 2,456,562 cycles, 1,407,662 in
+       2.0)
+
+Every other 256 in the bench is not the buffer's: the cosine table and the
+coefficient bank (256 entries), the lane tables, a bit offset in
+``workload``, a cycle count in ``revision`` and the LEVEL reads of 0, which
+hold at any depth.
