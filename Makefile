@@ -62,7 +62,21 @@ help:
 	@echo "make r2-lef-compare-bad  that comparison on a LEF with one pin moved"
 	@echo "make r2-worst-paths   worst setup and hold paths of the routed 2.0 layout, runs/worst-paths-2.0.txt"
 	@echo "make r2-gate-bad      the 25 enable mutants of 2.0, each caught by a run"
-	@echo "make signoff          1.0, 1.1 and 1.2 rebuilt and checked, then 2.0, its sign-off and our own checks"
+	@echo "make signoff-2.0      1.0, 1.1 and 1.2 rebuilt and checked, then 2.0, its sign-off and our own checks"
+	@echo "make signoff          1.0 to 2.0 rebuilt and checked, then 3.0, its sign-off and our own checks"
+	@echo "make r2-layout-check  the rebuilt 2.0 final DEF against the released one (r2-layout-check-bad: on 1.2's)"
+	@echo "make r3-src | r3-synth | r3-floorplan | r3-place   release 3.0 in build/release3, outline and pins held to 2.0"
+	@echo "make r3-cts | r3-grt | r3-route | r3-eco | r3-final   clock tree to GDS in build/release3/route"
+	@echo "make r3-final-timing | r3-backend-checks | r3-scan-sim | r3-check-views   checks of the routed 3.0 layout"
+	@echo "make r3-handoff       hand-off views of 3.0 in build/release3/handoff (r3-views: views/3.0)"
+	@echo "make r3-signoff-run   sign-off of 3.0 (SIGNOFF_FLAGS passed on)"
+	@echo "make r3-worst-paths | r3-routed-image | r3-lef-compare   worst paths, picture and LEF against 2.0's"
+	@echo "make r3-power-workload | r3-power-frozen | r3-grid-current-activity   own power and grid reports of 3.0"
+	@echo "make r3-bench | r3-bench-verilator | r3-xcheck   the 3.0 testbench runs at 6.25 ns and four-state check"
+	@echo "make r3-gate-bad      the enable mutants of 3.0, each caught by a run"
+	@echo "make ci-function-3 | ci-flow-3   the sign-off's function checks and the flow through placement of 3.0"
+	@echo "make model3 | model3-check | model3-check-bad   the 3.0 case files, both depths against the committed files"
+	@echo "make output-bench | output-bench-2.0 | output-bench-bad | output-bench-bad-3.0   output stage testbench"
 	@echo "make r2-src           release 2.0 sources: release2/rtl and the 1.2 testbench with release2/tb.patch"
 	@echo "make r2-synth | r2-floorplan | r2-place   release 2.0 in build/release2, outline and pins held to 1.2"
 	@echo "make r2-timing | r2-equivalence | r2-check-floorplan | r2-early   checks of the placed 2.0 layout"
@@ -81,8 +95,8 @@ help:
 	@echo "make power-breakdown  power of a signed-off layout by class and unit (POWER_SIGNOFF, POWER_NETLIST)"
 	@echo "make load-rates       clock and load rate of every register group on the workload"
 	@echo "make power-breakdown-bad  the breakdown on an instance table cut short"
-	@echo "make releases-check   function checks and bad inputs of the frozen releases 1.0, 1.1 and 1.2"
-	@echo "make ci               the continuous-integration checks of the head release, 2.0"
+	@echo "make releases-check   function checks and bad inputs of the earlier releases 2.0, 1.2, 1.1 and 1.0"
+	@echo "make ci               the continuous-integration checks of the head release, 3.0"
 
 # Early sign-off of the constraints on the placed design
 .PHONY: early
@@ -139,26 +153,36 @@ ci-proof:
 ci-flow-2: r2-synth r2-place r2-timing r2-check-floorplan r2-check-floorplan-bad r2-pins-check-bad \
 	r2-place-checks-bad r2-equivalence r2-early
 
-# Continuous integration of the head release, 2.0
+# Continuous integration of the head release, 3.0
 # Each step stops make when it fails, so the last line is reached only when
-# all seven have passed. The frozen releases 1.0, 1.1 and 1.2 are checked by
-# make releases-check at each release.
+# all nine have passed. Release 2.0 and the frozen releases 1.0, 1.1 and
+# 1.2 are checked by make releases-check at each release.
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory model3-check
+	$(MAKE) --no-print-directory ci-function-3
+	$(MAKE) --no-print-directory -j6 r3-gate-bad
+	$(MAKE) --no-print-directory r3-bench
+	$(MAKE) --no-print-directory output-bench
+	$(MAKE) --no-print-directory bench-runs-bad
+	$(MAKE) --no-print-directory r3-xcheck
+	$(MAKE) --no-print-directory ci-flow-3
+	@echo "ci: 9 passed, 0 failed"
+
+# The earlier releases: the function checks, enable mutants, bench, output
+# stage testbench, four-state check and flow through placement of 2.0, the
+# function checks of 1.0, 1.1 and 1.2, the proof of the 1.1 count, the bad
+# inputs of 1.2, and the bench, four-state check and flow through placement
+# of 1.0
+.PHONY: releases-check
+releases-check:
 	$(MAKE) --no-print-directory ci-function-2
 	$(MAKE) --no-print-directory -j6 r2-gate-bad
 	$(MAKE) --no-print-directory r2-bench
-	$(MAKE) --no-print-directory bench-runs-bad
+	$(MAKE) --no-print-directory output-bench-2.0
 	$(MAKE) --no-print-directory r2-xcheck
 	$(MAKE) --no-print-directory ci-flow-2
-	@echo "ci: 7 passed, 0 failed"
-
-# The frozen releases: the function checks of 1.0, 1.1 and 1.2, the proof of
-# the 1.1 count, the bad inputs of 1.2, and the bench, four-state check and
-# flow through placement of 1.0, which CI ran until 2.0 took its place
-.PHONY: releases-check
-releases-check:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-function-eco
 	$(MAKE) --no-print-directory ci-function-eco2
@@ -167,7 +191,7 @@ releases-check:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
-	@echo "releases-check: 8 passed, 0 failed"
+	@echo "releases-check: 14 passed, 0 failed"
 
 # Proof of the dropped-sample count of release 1.1 on the patched output
 # stage: it saturates at 0xFFFF, adds exactly one for each drop, and a read
