@@ -1,0 +1,66 @@
+# Release 3.0 testbench runs, four-state check and CI checks
+# The bench that make r3-src patches runs on release3/rtl through the rules
+# of tools/sim.mk in a second make, always at the core period of 3.0.
+
+R3_BENCH = BENCH_DIR=$(R3_DIR)/bench BENCH_TB=$(R3_SRC)/tb/cwd_rx_tb.sv BENCH_DESIGN=$(R3_DIR)/design.json \
+	BENCH_RTL="$(R3_RTL)" BENCH_PERIOD=$(R3_PERIOD)
+
+# The simulator and Verilator write a run's log under the same name in one
+# folder, and each target refreshes the sources first, so run these one
+# after another.
+R3_BENCH_TARGETS := r3-bench r3-bench-verilator r3-bench-run r3-bench-run-verilator r3-xcheck
+.PHONY: $(R3_BENCH_TARGETS)
+$(R3_BENCH_TARGETS): r3-src
+	$(MAKE) --no-print-directory $(subst r3-,,$@) $(R3_BENCH)
+
+# Function checks of the sign-off on the 3.0 sources: lock, design, bench,
+# coverage and mutants
+.PHONY: ci-function-3
+ci-function-3: r3-src
+	signoff run signoff/cwd_rx_160.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_3
+
+# Flow of 3.0 through placement, with its checks
+.PHONY: ci-flow-3
+ci-flow-3: r3-synth r3-place r3-timing r3-check-floorplan r3-check-floorplan-bad r3-pins-check-bad \
+	r3-place-checks-bad r3-equivalence r3-early
+
+# Mutants of the clock gate enables
+# Each gate_*.patch of R3_GATE_CASES breaks one gate's enable in a copy of
+# the 3.0 RTL (paths release3/rtl/...), and one bench run in the simulator
+# must then fail, as for 2.0. The run is config unless R3_GATE_RUN_<name>
+# names another. An empty list fails, so that CI cannot pass on no mutants.
+R3_GATE_DIR := $(R3_DIR)/gate_bad
+R3_GATE_CASES := tests/cases/release3
+
+# Enable mutants of 3.0, one patch each in tests/cases/release3
+R3_GATE_PATCHES := $(sort $(wildcard $(R3_GATE_CASES)/gate_*.patch))
+# The DROPPED-read term shows only where the count is not zero when read,
+# and bank 1 holds samples 256 to 511, which only a full buffer reaches.
+R3_GATE_RUN_gate_output_write_dropped := +test=overflow +seed=7
+R3_GATE_RUN_gate_output_write_dropped_count := +test=dropped +seed=10
+R3_GATE_RUN_gate_output_read_data_1_closed := +test=overflow +seed=7
+
+R3_GATE_TARGETS := $(patsubst $(R3_GATE_CASES)/%.patch,r3-gate-bad-%,$(R3_GATE_PATCHES))
+r3_gate_run = $(or $(R3_GATE_RUN_$(1)),+test=config +seed=5)
+
+.PHONY: r3-gate-bad $(R3_GATE_TARGETS)
+r3-gate-bad: $(R3_GATE_TARGETS)
+	@if [ -z "$(R3_GATE_TARGETS)" ]; then \
+		echo "FAIL: r3-gate-bad found no enable mutants of 3.0 ($(R3_GATE_CASES)/gate_*.patch)"; exit 1; fi
+	@echo "r3-gate-bad: $(words $(R3_GATE_TARGETS)) enable mutants, each caught"
+
+$(R3_GATE_TARGETS): r3-gate-bad-%: r3-src
+	@rm -rf $(R3_GATE_DIR)/$*
+	@mkdir -p $(R3_GATE_DIR)/$*/release3/rtl
+	@cp $(R3_RTL) $(R3_GATE_DIR)/$*/release3/rtl/
+	@patch -d $(R3_GATE_DIR)/$* -p1 -s --no-backup-if-mismatch < $(R3_GATE_CASES)/$*.patch
+	@poppy sim +define+FUNCTIONAL --timescale 1ns/1ps -nospecify $(KIT_MODELS) \
+		$$(ls $(R3_GATE_DIR)/$*/release3/rtl/*.sv | sort) $(R3_SRC)/tb/cwd_rx_tb.sv --top cwd_rx_tb \
+		--threads 1 --build-threads 1 --seed 1 $(call r3_gate_run,$*) +period_ns=$(R3_PERIOD) \
+		> $(R3_GATE_DIR)/$*/run.log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(R3_GATE_DIR)/$*/run.log | tail -1); \
+	errors=$$(grep -cE '^(ERROR|FATAL):|%(Error|Fatal)' $(R3_GATE_DIR)/$*/run.log); \
+	closed=$$(grep -c "while its gate is closed" $(R3_GATE_DIR)/$*/run.log); \
+	if [ "$$verdict" = "BENCH PASS" ] && [ "$$errors" -eq 0 ] && [ "$$status" -eq 0 ]; then \
+		echo "$*: $(call r3_gate_run,$*) passed, the mutant survives"; exit 1; fi; \
+	echo "$*: $(call r3_gate_run,$*) fails ($${verdict:-no verdict}, $$errors errors, $$closed gate assertions)"
