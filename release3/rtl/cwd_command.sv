@@ -144,36 +144,41 @@ module cwd_command (
     .gated_clk   (decoder_clk)
   );
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en)
-    !decoder_loads |-> !(clear || take
-                         || (coef_cmd_req && coef_cmd_ack)
-                         || (!coef_cmd_req && read_start && read_coef)
-                         || (!coef_cmd_req && write_commit && write_coef)
-                         || (resp_valid && resp_ready)
-                         || (!resp_valid && coef_cmd_req && coef_cmd_ack && !coef_cmd_write)
-                         || (!resp_valid && read_start && !read_coef)))
-    else $error("command decoder or response loads while its gate is closed");
+  expect_t     expect_next;
+  logic [11:0] packet_address_next;
+  logic [7:0]  high_byte_next;
+
+  always_comb begin
+    expect_next = expect_state;
+    packet_address_next = packet_address;
+    high_byte_next = high_byte;
+    if (clear) begin
+      expect_next = EXPECT_HEADER;
+    end else if (take) begin
+      if (word_header) begin
+        packet_address_next = word_address;
+        expect_next = word_read ? EXPECT_HEADER : EXPECT_HIGH;
+      end else begin
+        case (expect_state)
+          EXPECT_HIGH: begin
+            high_byte_next = word_byte;
+            expect_next = EXPECT_LOW;
+          end
+          default: expect_next = EXPECT_HEADER;
+        endcase
+      end
+    end
+  end
 
   always_ff @(posedge decoder_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       expect_state <= EXPECT_HEADER;
       packet_address <= 12'd0;
       high_byte <= 8'd0;
-    end else if (clear) begin
-      expect_state <= EXPECT_HEADER;
-    end else if (take) begin
-      if (word_header) begin
-        packet_address <= word_address;
-        expect_state <= word_read ? EXPECT_HEADER : EXPECT_HIGH;
-      end else begin
-        case (expect_state)
-          EXPECT_HIGH: begin
-            high_byte <= word_byte;
-            expect_state <= EXPECT_LOW;
-          end
-          default: expect_state <= EXPECT_HEADER;
-        endcase
-      end
+    end else begin
+      expect_state <= expect_next;
+      packet_address <= packet_address_next;
+      high_byte <= high_byte_next;
     end
   end
 
@@ -229,10 +234,43 @@ module cwd_command (
     .gated_clk   (config_clk)
   );
 
+  logic [31:0] cfg_inc_next;
+  logic [2:0]  cfg_set_next;
+  logic [4:0]  cfg_k_min_next;
+  logic [4:0]  cfg_k_max_next;
+  logic [15:0] inc_low_next;
+  logic [4:0]  k_min_written_next;
+  logic [4:0]  k_max_written_next;
+
+  always_comb begin
+    cfg_inc_next = cfg_inc;
+    cfg_set_next = cfg_set;
+    cfg_k_min_next = cfg_k_min;
+    cfg_k_max_next = cfg_k_max;
+    inc_low_next = inc_low;
+    k_min_written_next = k_min_written;
+    k_max_written_next = k_max_written;
+    if (write_commit) begin
+      case (packet_address)
+        ADDR_CTRL: cfg_set_next = write_value[2:0];
+        ADDR_INC_LO: inc_low_next = write_value;
+        ADDR_INC_HI: cfg_inc_next = {write_value, inc_low};
+        ADDR_DC_CFG: begin
+          k_min_written_next = write_value[4:0];
+          k_max_written_next = write_value[12:8];
+          cfg_k_min_next = k_min_limited;
+          cfg_k_max_next = (k_max_limited < k_min_limited) ? k_min_limited : k_max_limited;
+        end
+        default: ;
+      endcase
+    end
+  end
+
   assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en)
-    !config_loads |-> !(write_commit && (packet_address == ADDR_CTRL || packet_address == ADDR_INC_LO
-                                         || packet_address == ADDR_INC_HI || packet_address == ADDR_DC_CFG)))
-    else $error("command configuration loads while its gate is closed");
+    !config_loads |-> {cfg_inc_next, cfg_set_next, cfg_k_min_next, cfg_k_max_next, inc_low_next,
+                       k_min_written_next, k_max_written_next}
+                      == {cfg_inc, cfg_set, cfg_k_min, cfg_k_max, inc_low, k_min_written, k_max_written})
+    else $error("command configuration changes while its gate is closed");
 
   always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -243,19 +281,14 @@ module cwd_command (
       inc_low <= 16'd0;
       k_min_written <= 5'd4;
       k_max_written <= 5'd12;
-    end else if (write_commit) begin
-      case (packet_address)
-        ADDR_CTRL: cfg_set <= write_value[2:0];
-        ADDR_INC_LO: inc_low <= write_value;
-        ADDR_INC_HI: cfg_inc <= {write_value, inc_low};
-        ADDR_DC_CFG: begin
-          k_min_written <= write_value[4:0];
-          k_max_written <= write_value[12:8];
-          cfg_k_min <= k_min_limited;
-          cfg_k_max <= (k_max_limited < k_min_limited) ? k_min_limited : k_max_limited;
-        end
-        default: ;
-      endcase
+    end else begin
+      cfg_inc <= cfg_inc_next;
+      cfg_set <= cfg_set_next;
+      cfg_k_min <= cfg_k_min_next;
+      cfg_k_max <= cfg_k_max_next;
+      inc_low <= inc_low_next;
+      k_min_written <= k_min_written_next;
+      k_max_written <= k_max_written_next;
     end
   end
 
@@ -272,9 +305,25 @@ module cwd_command (
     .gated_clk   (steer_clk)
   );
 
+  logic [7:0] steer_table_next [32];
+  logic [4:0] steer_lane_next;
+  logic [7:0] steer_value_next;
+
+  always_comb begin
+    steer_table_next = steer_table;
+    steer_lane_next = steer_lane;
+    steer_value_next = steer_value;
+    if (write_commit && write_steer) begin
+      steer_table_next[packet_address[4:0]] = write_value[7:0];
+      steer_lane_next = packet_address[4:0];
+      steer_value_next = write_value[7:0];
+    end
+  end
+
   assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en)
-    !steer_loads |-> !(write_commit && write_steer))
-    else $error("command steering table loads while its gate is closed");
+    !steer_loads |-> steer_table_next[packet_address[4:0]] == steer_table[packet_address[4:0]]
+                     && steer_lane_next == steer_lane && steer_value_next == steer_value)
+    else $error("command steering table changes while its gate is closed");
 
   always_ff @(posedge steer_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -283,12 +332,10 @@ module cwd_command (
       for (int i = 0; i < 32; i++) begin
         steer_table[i] <= 8'd0;
       end
-    end else if (write_commit) begin
-      if (write_steer) begin
-        steer_table[packet_address[4:0]] <= write_value[7:0];
-        steer_lane <= packet_address[4:0];
-        steer_value <= write_value[7:0];
-      end
+    end else begin
+      steer_table <= steer_table_next;
+      steer_lane <= steer_lane_next;
+      steer_value <= steer_value_next;
     end
   end
 
@@ -320,25 +367,43 @@ module cwd_command (
   end
 
   // Coefficient bank port
+  logic        coef_cmd_req_next;
+  logic        coef_cmd_write_next;
+  logic [7:0]  coef_cmd_addr_next;
+  logic [15:0] coef_cmd_wdata_next;
+
+  always_comb begin
+    coef_cmd_req_next = coef_cmd_req;
+    coef_cmd_write_next = coef_cmd_write;
+    coef_cmd_addr_next = coef_cmd_addr;
+    coef_cmd_wdata_next = coef_cmd_wdata;
+    if (coef_cmd_req) begin
+      if (coef_cmd_ack) begin
+        coef_cmd_req_next = 1'b0;
+      end
+    end else if (read_start && read_coef) begin
+      coef_cmd_req_next = 1'b1;
+      coef_cmd_write_next = 1'b0;
+      coef_cmd_addr_next = word_address[7:0];
+    end else if (write_commit && write_coef) begin
+      coef_cmd_req_next = 1'b1;
+      coef_cmd_write_next = 1'b1;
+      coef_cmd_addr_next = packet_address[7:0];
+      coef_cmd_wdata_next = write_value;
+    end
+  end
+
   always_ff @(posedge decoder_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       coef_cmd_req <= 1'b0;
       coef_cmd_write <= 1'b0;
       coef_cmd_addr <= 8'd0;
       coef_cmd_wdata <= 16'd0;
-    end else if (coef_cmd_req) begin
-      if (coef_cmd_ack) begin
-        coef_cmd_req <= 1'b0;
-      end
-    end else if (read_start && read_coef) begin
-      coef_cmd_req <= 1'b1;
-      coef_cmd_write <= 1'b0;
-      coef_cmd_addr <= word_address[7:0];
-    end else if (write_commit && write_coef) begin
-      coef_cmd_req <= 1'b1;
-      coef_cmd_write <= 1'b1;
-      coef_cmd_addr <= packet_address[7:0];
-      coef_cmd_wdata <= write_value;
+    end else begin
+      coef_cmd_req <= coef_cmd_req_next;
+      coef_cmd_write <= coef_cmd_write_next;
+      coef_cmd_addr <= coef_cmd_addr_next;
+      coef_cmd_wdata <= coef_cmd_wdata_next;
     end
   end
 
@@ -348,24 +413,48 @@ module cwd_command (
   // at the edge where dropped_read clears the count.
   assign dropped_read = read_start && !read_coef && (word_address == ADDR_DROPPED);
 
+  logic        resp_valid_next;
+  logic [11:0] resp_addr_next;
+  logic [15:0] resp_data_next;
+
+  always_comb begin
+    resp_valid_next = resp_valid;
+    resp_addr_next = resp_addr;
+    resp_data_next = resp_data;
+    if (resp_valid) begin
+      if (resp_ready) begin
+        resp_valid_next = 1'b0;
+      end
+    end else if (coef_cmd_req && coef_cmd_ack && !coef_cmd_write) begin
+      resp_valid_next = 1'b1;
+      resp_addr_next = {4'h0, coef_cmd_addr};
+      resp_data_next = coef_cmd_rdata;
+    end else if (read_start && !read_coef) begin
+      resp_valid_next = 1'b1;
+      resp_addr_next = word_address;
+      resp_data_next = read_value;
+    end
+  end
+
   always_ff @(posedge decoder_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       resp_valid <= 1'b0;
       resp_addr <= 12'd0;
       resp_data <= 16'd0;
-    end else if (resp_valid) begin
-      if (resp_ready) begin
-        resp_valid <= 1'b0;
-      end
-    end else if (coef_cmd_req && coef_cmd_ack && !coef_cmd_write) begin
-      resp_valid <= 1'b1;
-      resp_addr <= {4'h0, coef_cmd_addr};
-      resp_data <= coef_cmd_rdata;
-    end else if (read_start && !read_coef) begin
-      resp_valid <= 1'b1;
-      resp_addr <= word_address;
-      resp_data <= read_value;
+    end else begin
+      resp_valid <= resp_valid_next;
+      resp_addr <= resp_addr_next;
+      resp_data <= resp_data_next;
     end
   end
+
+  // Decoder and response check
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en)
+    !decoder_loads |-> {expect_next, packet_address_next, high_byte_next, coef_cmd_req_next,
+                        coef_cmd_write_next, coef_cmd_addr_next, coef_cmd_wdata_next, resp_valid_next,
+                        resp_addr_next, resp_data_next}
+                       == {expect_state, packet_address, high_byte, coef_cmd_req, coef_cmd_write,
+                           coef_cmd_addr, coef_cmd_wdata, resp_valid, resp_addr, resp_data})
+    else $error("command decoder or response changes while its gate is closed");
 
 endmodule

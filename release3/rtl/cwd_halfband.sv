@@ -204,6 +204,8 @@ module cwd_halfband (
     .gated_clk   (control_clk)
   );
 
+  logic [STAGES-1:0] odd_after;
+
   // Stage 1 takes the CIC, every later stage the result of the one before
   always_comb begin
     in_valid[0] = cic_valid;
@@ -247,11 +249,13 @@ module cwd_halfband (
       .gated_clk   (odd_clk)
     );
 
+    assign odd_after[stage] = in_valid[stage] ? ~odd_next[stage] : odd_next[stage];
+
     always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         odd_next[stage] <= 1'b0;
-      end else if (in_valid[stage]) begin
-        odd_next[stage] <= ~odd_next[stage];
+      end else begin
+        odd_next[stage] <= odd_after[stage];
       end
     end
 
@@ -327,6 +331,27 @@ module cwd_halfband (
   assign job_start = |pending && (!seq_busy || seq_last);
   assign job_mask = job_start ? STAGES'(1) << job_stage : '0;
 
+  logic [STAGES-1:0] pending_next;
+  logic              seq_busy_next;
+  logic [2:0]        seq_stage_next;
+  logic [3:0]        seq_term_next;
+
+  always_comb begin
+    pending_next = (pending & ~job_mask) | pair_done;
+    seq_busy_next = seq_busy;
+    seq_stage_next = seq_stage;
+    seq_term_next = seq_term;
+    if (job_start) begin
+      seq_busy_next = 1'b1;
+      seq_stage_next = job_stage;
+      seq_term_next = '0;
+    end else if (seq_last) begin
+      seq_busy_next = 1'b0;
+    end else if (seq_busy) begin
+      seq_term_next = seq_term + 4'd1;
+    end
+  end
+
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
@@ -334,16 +359,10 @@ module cwd_halfband (
       seq_stage <= '0;
       seq_term <= '0;
     end else begin
-      pending <= (pending & ~job_mask) | pair_done;
-      if (job_start) begin
-        seq_busy <= 1'b1;
-        seq_stage <= job_stage;
-        seq_term <= '0;
-      end else if (seq_last) begin
-        seq_busy <= 1'b0;
-      end else if (seq_busy) begin
-        seq_term <= seq_term + 4'd1;
-      end
+      pending <= pending_next;
+      seq_busy <= seq_busy_next;
+      seq_stage <= seq_stage_next;
+      seq_term <= seq_term_next;
     end
   end
 
@@ -364,6 +383,12 @@ module cwd_halfband (
   assign seq_age = word_age(seq_stage, seq_term);
   assign seq_coef_addr = {seq_set, first_word(seq_stage) + 5'(seq_term)};
 
+  logic [16:0] issue_next;
+
+  assign issue_next = {seq_busy, seq_busy && seq_term == 4'd0, seq_last, seq_stage, seq_term < 4'd2,
+                       ~seq_term[0], !seq_last && seq_age <= seq_written,
+                       seq_stage, seq_last ? seq_ptr : seq_ptr - 5'(seq_age)};
+
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
@@ -375,22 +400,28 @@ module cwd_halfband (
       issue_written <= 1'b0;
       state_addr <= '0;
     end else begin
-      issue_valid <= seq_busy;
-      issue_first <= seq_busy && seq_term == 4'd0;
-      issue_last <= seq_last;
-      issue_stage <= seq_stage;
-      issue_use_pair <= seq_term < 4'd2;
-      issue_use_odd <= ~seq_term[0];
-      issue_written <= !seq_last && seq_age <= seq_written;
-      if (seq_last) begin
-        state_addr <= {seq_stage, seq_ptr};
-      end else begin
-        state_addr <= {seq_stage, seq_ptr - 5'(seq_age)};
-      end
+      {issue_valid, issue_first, issue_last, issue_stage, issue_use_pair, issue_use_odd, issue_written,
+       state_addr} <= issue_next;
     end
   end
 
   // The centre term reads no word, so its slot writes the new pair
+  logic [4:0] write_ptr_next [STAGES];
+  logic [3:0] written_next   [STAGES];
+
+  always_comb begin
+    for (int stage = 0; stage < STAGES; stage++) begin
+      write_ptr_next[stage] = write_ptr[stage];
+      written_next[stage] = written[stage];
+      if (seq_last && seq_stage == 3'(stage)) begin
+        write_ptr_next[stage] = write_ptr[stage] + 5'd1;
+        if (written[stage] != 4'hF) begin
+          written_next[stage] = written[stage] + 4'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < STAGES; stage++) begin
@@ -398,14 +429,8 @@ module cwd_halfband (
         written[stage] <= '0;
       end
     end else begin
-      for (int stage = 0; stage < STAGES; stage++) begin
-        if (seq_last && seq_stage == 3'(stage)) begin
-          write_ptr[stage] <= write_ptr[stage] + 5'd1;
-          if (written[stage] != 4'hF) begin
-            written[stage] <= written[stage] + 4'd1;
-          end
-        end
-      end
+      write_ptr <= write_ptr_next;
+      written <= written_next;
     end
   end
 
@@ -505,25 +530,21 @@ module cwd_halfband (
   end
 
   // Control gate check
-  // A stage of the term pipeline takes a new term when the stage before it is
-  // valid, and its valid bit changes when either of the two is set.
+  // Each stage of the term pipeline takes the one before it, and the fields
+  // of a stage are read only while it is valid, so the pipeline is compared
+  // by its valid bits. While dp_en is low the whole chain holds by design, so
+  // the check runs only while it is high.
   assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
-    !control_load |-> !(dp_en && ((|{in_valid[0], in_valid[1], in_valid[2], in_valid[3], in_valid[4]})
-                                  || (|pair_done)
-                                  || job_start
-                                  || seq_last
-                                  || seq_busy
-                                  || issue_valid
-                                  || access_valid
-                                  || fetch_valid
-                                  || preadd_valid
-                                  || partial_valid
-                                  || product_valid
-                                  || sum_valid
-                                  || (accum_done != (sum_valid && sum_last))
-                                  || accum_done
-                                  || (result_valid != accum_done))))
-    else $error("half-band control loads while its gate is closed");
+    dp_en && !control_load |-> {odd_after, pending_next, seq_busy_next, seq_stage_next, seq_term_next}
+                               == {odd_next[4], odd_next[3], odd_next[2], odd_next[1], odd_next[0], pending,
+                                   seq_busy, seq_stage, seq_term}
+                               && write_ptr_next[seq_stage] == write_ptr[seq_stage]
+                               && written_next[seq_stage] == written[seq_stage]
+                               && {issue_next[16], issue_valid, access_valid, fetch_valid, preadd_valid,
+                                   partial_valid, product_valid, sum_valid && sum_last, accum_done}
+                               == {issue_valid, access_valid, fetch_valid, preadd_valid, partial_valid,
+                                   product_valid, sum_valid, accum_done, result_valid})
+    else $error("half-band control changes while its gate is closed");
 
   // Newest pair of the job for terms 0 (odd sample) and 1 (even sample)
   always_comb begin

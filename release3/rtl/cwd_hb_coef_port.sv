@@ -104,15 +104,17 @@ module cwd_hb_coef_port (
   );
 
   // Engine read queue
+  logic write_ptr_next;
+
+  assign write_ptr_next = engine_read_done ? ~write_ptr : write_ptr;
+
   always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_read_done <= 1'b0;
       write_ptr <= 1'b0;
     end else begin
       engine_read_done <= engine_access;
-      if (engine_read_done) begin
-        write_ptr <= ~write_ptr;
-      end
+      write_ptr <= write_ptr_next;
     end
   end
 
@@ -164,7 +166,15 @@ module cwd_hb_coef_port (
   end
 
   // Command port
+  logic        command_pending_next;
+  logic        command_read_done_next;
+  logic [24:0] command_next;
+
   assign accept = coef_cmd_req & ~command_pending & ~command_done & ~coef_cmd_ack;
+  assign command_pending_next = accept | (command_pending & ~command_access);
+  assign command_read_done_next = command_access & ~command_write;
+  assign command_next = accept ? {coef_cmd_write, coef_cmd_addr, coef_cmd_wdata}
+                               : {command_write, command_addr, command_wdata};
 
   always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,31 +183,27 @@ module cwd_hb_coef_port (
       command_read_done <= 1'b0;
       coef_cmd_ack <= 1'b0;
     end else begin
-      command_pending <= accept | (command_pending & ~command_access);
+      command_pending <= command_pending_next;
       command_done <= command_access;
-      command_read_done <= command_access & ~command_write;
+      command_read_done <= command_read_done_next;
       coef_cmd_ack <= command_done;
     end
   end
 
   always_ff @(posedge handshake_clk) begin
-    if (accept) begin
-      command_write <= coef_cmd_write;
-      command_addr <= coef_cmd_addr;
-      command_wdata <= coef_cmd_wdata;
-    end
+    {command_write, command_addr, command_wdata} <= command_next;
   end
 
-  // The port has no scan_mode, so scan_en turns the check off in shift.
+  // The command fields have no reset, so they are compared with their
+  // unknowns. The port has no scan_mode, so scan_en turns the check off in
+  // shift.
   assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-    !handshake_load |-> !(accept
-                          || (command_pending && command_access)
-                          || (command_done != command_access)
-                          || (command_read_done != (command_access && !command_write))
-                          || (coef_cmd_ack != command_done)
-                          || (engine_read_done != engine_access)
-                          || engine_read_done))
-    else $error("coefficient port handshake loads while its gate is closed");
+    !handshake_load |-> {engine_access, write_ptr_next, command_pending_next, command_access,
+                         command_read_done_next, command_done}
+                        == {engine_read_done, write_ptr, command_pending, command_done,
+                            command_read_done, coef_cmd_ack}
+                        && command_next === {command_write, command_addr, command_wdata})
+    else $error("coefficient port handshake changes while its gate is closed");
 
   cwd_clock_gate u_command_gate (
     .clk         (clk),

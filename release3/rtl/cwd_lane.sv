@@ -28,75 +28,20 @@ module cwd_lane #(
 );
 
   // round(255 sin(2 pi i / 256)) for i = 0 to 64
+  localparam logic [7:0] QUARTER_SINE [65] = '{
+    8'd0, 8'd6, 8'd13, 8'd19, 8'd25, 8'd31, 8'd37, 8'd44,
+    8'd50, 8'd56, 8'd62, 8'd68, 8'd74, 8'd80, 8'd86, 8'd92,
+    8'd98, 8'd103, 8'd109, 8'd115, 8'd120, 8'd126, 8'd131, 8'd136,
+    8'd142, 8'd147, 8'd152, 8'd157, 8'd162, 8'd167, 8'd171, 8'd176,
+    8'd180, 8'd185, 8'd189, 8'd193, 8'd197, 8'd201, 8'd205, 8'd208,
+    8'd212, 8'd215, 8'd219, 8'd222, 8'd225, 8'd228, 8'd231, 8'd233,
+    8'd236, 8'd238, 8'd240, 8'd242, 8'd244, 8'd246, 8'd247, 8'd249,
+    8'd250, 8'd251, 8'd252, 8'd253, 8'd254, 8'd254, 8'd255, 8'd255,
+    8'd255
+  };
+
   function automatic logic [7:0] quarter_sine(input logic [6:0] index);
-    case (index)
-      7'd0 : quarter_sine = 8'd0;
-      7'd1 : quarter_sine = 8'd6;
-      7'd2 : quarter_sine = 8'd13;
-      7'd3 : quarter_sine = 8'd19;
-      7'd4 : quarter_sine = 8'd25;
-      7'd5 : quarter_sine = 8'd31;
-      7'd6 : quarter_sine = 8'd37;
-      7'd7 : quarter_sine = 8'd44;
-      7'd8 : quarter_sine = 8'd50;
-      7'd9 : quarter_sine = 8'd56;
-      7'd10: quarter_sine = 8'd62;
-      7'd11: quarter_sine = 8'd68;
-      7'd12: quarter_sine = 8'd74;
-      7'd13: quarter_sine = 8'd80;
-      7'd14: quarter_sine = 8'd86;
-      7'd15: quarter_sine = 8'd92;
-      7'd16: quarter_sine = 8'd98;
-      7'd17: quarter_sine = 8'd103;
-      7'd18: quarter_sine = 8'd109;
-      7'd19: quarter_sine = 8'd115;
-      7'd20: quarter_sine = 8'd120;
-      7'd21: quarter_sine = 8'd126;
-      7'd22: quarter_sine = 8'd131;
-      7'd23: quarter_sine = 8'd136;
-      7'd24: quarter_sine = 8'd142;
-      7'd25: quarter_sine = 8'd147;
-      7'd26: quarter_sine = 8'd152;
-      7'd27: quarter_sine = 8'd157;
-      7'd28: quarter_sine = 8'd162;
-      7'd29: quarter_sine = 8'd167;
-      7'd30: quarter_sine = 8'd171;
-      7'd31: quarter_sine = 8'd176;
-      7'd32: quarter_sine = 8'd180;
-      7'd33: quarter_sine = 8'd185;
-      7'd34: quarter_sine = 8'd189;
-      7'd35: quarter_sine = 8'd193;
-      7'd36: quarter_sine = 8'd197;
-      7'd37: quarter_sine = 8'd201;
-      7'd38: quarter_sine = 8'd205;
-      7'd39: quarter_sine = 8'd208;
-      7'd40: quarter_sine = 8'd212;
-      7'd41: quarter_sine = 8'd215;
-      7'd42: quarter_sine = 8'd219;
-      7'd43: quarter_sine = 8'd222;
-      7'd44: quarter_sine = 8'd225;
-      7'd45: quarter_sine = 8'd228;
-      7'd46: quarter_sine = 8'd231;
-      7'd47: quarter_sine = 8'd233;
-      7'd48: quarter_sine = 8'd236;
-      7'd49: quarter_sine = 8'd238;
-      7'd50: quarter_sine = 8'd240;
-      7'd51: quarter_sine = 8'd242;
-      7'd52: quarter_sine = 8'd244;
-      7'd53: quarter_sine = 8'd246;
-      7'd54: quarter_sine = 8'd247;
-      7'd55: quarter_sine = 8'd249;
-      7'd56: quarter_sine = 8'd250;
-      7'd57: quarter_sine = 8'd251;
-      7'd58: quarter_sine = 8'd252;
-      7'd59: quarter_sine = 8'd253;
-      7'd60: quarter_sine = 8'd254;
-      7'd61: quarter_sine = 8'd254;
-      7'd62: quarter_sine = 8'd255;
-      7'd63: quarter_sine = 8'd255;
-      7'd64: quarter_sine = 8'd255;
-      default: quarter_sine = 8'd0;
-    endcase
+    return index <= 7'd64 ? QUARTER_SINE[index] : 8'd0;
   endfunction
 
   // Port register
@@ -125,41 +70,25 @@ module cwd_lane #(
     .gated_clk   (steer_clk)
   );
 
+  logic [7:0] steer_shadow_next;
+  logic [7:0] steer_active_next;
+
+  assign steer_shadow_next = (steer_valid && steer_lane == 5'(LANE)) ? steer_value : steer_shadow;
+  assign steer_active_next = steer_load ? steer_shadow : steer_active;
+
   assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-    !steer_loads |-> !((steer_valid && steer_lane == 5'(LANE)) || steer_load))
-    else $error("lane %0d: steering register loads while its gate is closed", LANE);
+    !steer_loads |-> {steer_shadow_next, steer_active_next} == {steer_shadow, steer_active})
+    else $error("lane %0d: steering register changes while its gate is closed", LANE);
 
   always_ff @(posedge steer_clk or negedge rst_n) begin
     if (!rst_n) begin
       steer_shadow <= '0;
-    end else if (steer_valid && steer_lane == 5'(LANE)) begin
-      steer_shadow <= steer_value;
-    end
-  end
-
-  always_ff @(posedge steer_clk or negedge rst_n) begin
-    if (!rst_n) begin
       steer_active <= '0;
-    end else if (steer_load) begin
-      steer_active <= steer_shadow;
+    end else begin
+      steer_shadow <= steer_shadow_next;
+      steer_active <= steer_active_next;
     end
   end
-
-  // Folded lookup, giving the signs and magnitudes of cosine and sine
-  function automatic logic [17:0] fold(input logic [7:0] address);
-    logic [1:0] quadrant;
-    logic [5:0] offset;
-    logic [7:0] near_value;
-    logic [7:0] far_value;
-
-    quadrant = address[7:6];
-    offset = address[5:0];
-    near_value = quarter_sine({1'b0, offset});
-    far_value = quarter_sine(7'd64 - {1'b0, offset});
-    return {quadrant[1] ^ quadrant[0], quadrant[1],
-            quadrant[0] ? near_value : far_value,
-            quadrant[0] ? far_value : near_value};
-  endfunction
 
   // Table address
   logic [7:0] address;
@@ -191,28 +120,49 @@ module cwd_lane #(
     end
   end
 
-  // Mixing
-  logic       cos_negative;
-  logic       sin_negative;
+  // Folded lookup
+  logic [1:0] quadrant;
+  logic [5:0] offset;
+  logic [7:0] near_value;
+  logic [7:0] far_value;
   logic [7:0] cos_magnitude;
   logic [7:0] sin_magnitude;
-  logic       i_negative;
-  logic       q_negative;
+  logic       cos_negative;
+  logic       sin_negative;
 
-  assign {cos_negative, sin_negative, cos_magnitude, sin_magnitude} = fold(mixer_address);
+  assign quadrant = mixer_address[7:6];
+  assign offset = mixer_address[5:0];
+  assign near_value = quarter_sine({1'b0, offset});
+  assign far_value = quarter_sine(7'd64 - {1'b0, offset});
+  assign sin_magnitude = quadrant[0] ? far_value : near_value;
+  assign cos_magnitude = quadrant[0] ? near_value : far_value;
+  assign sin_negative = quadrant[1];
+  assign cos_negative = quadrant[1] ^ quadrant[0];
+
+  // Mixing
+  logic i_negative;
+  logic q_negative;
+
   assign i_negative = cos_negative ^ ~mixer_bit;
   assign q_negative = sin_negative ^ mixer_bit;
   assign product_i = i_negative ? -{1'b0, cos_magnitude} : {1'b0, cos_magnitude};
   assign product_q = q_negative ? -{1'b0, sin_magnitude} : {1'b0, sin_magnitude};
 
   // What a 1 bit would give, for the latency check in the top
-  logic       mix_cos_negative;
-  logic       mix_sin_negative;
+  logic [1:0] mix_quadrant;
+  logic [5:0] mix_offset;
+  logic [7:0] mix_near_value;
+  logic [7:0] mix_far_value;
   logic [7:0] mix_cos_magnitude;
   logic [7:0] mix_sin_magnitude;
 
-  assign {mix_cos_negative, mix_sin_negative, mix_cos_magnitude, mix_sin_magnitude} = fold(address);
-  assign mix_i = mix_cos_negative ? -{1'b0, mix_cos_magnitude} : {1'b0, mix_cos_magnitude};
-  assign mix_q = mix_sin_negative ? {1'b0, mix_sin_magnitude} : -{1'b0, mix_sin_magnitude};
+  assign mix_quadrant = address[7:6];
+  assign mix_offset = address[5:0];
+  assign mix_near_value = quarter_sine({1'b0, mix_offset});
+  assign mix_far_value = quarter_sine(7'd64 - {1'b0, mix_offset});
+  assign mix_sin_magnitude = mix_quadrant[0] ? mix_far_value : mix_near_value;
+  assign mix_cos_magnitude = mix_quadrant[0] ? mix_near_value : mix_far_value;
+  assign mix_i = (mix_quadrant[1] ^ mix_quadrant[0]) ? -{1'b0, mix_cos_magnitude} : {1'b0, mix_cos_magnitude};
+  assign mix_q = mix_quadrant[1] ? {1'b0, mix_sin_magnitude} : -{1'b0, mix_sin_magnitude};
 
 endmodule

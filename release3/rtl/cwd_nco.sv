@@ -95,16 +95,6 @@ module cwd_nco #(
     .gated_clk   (staged_clk)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-    !staged_loads |-> !write_delayed)
-    else $error("NCO staged configuration loads while its gate is closed");
-
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-    !staged_loads |-> (group_steer_valid == {GROUPS{steer_valid}}
-                       && group_steer_lane == {GROUPS{steer_lane}}
-                       && group_steer_value == {GROUPS{steer_value}}))
-    else $error("NCO steering bus changes with its gate closed");
-
   // Steering bus, one stage per group
   always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,6 +113,10 @@ module cwd_nco #(
   logic [2:0]  staged_set;
   logic [4:0]  staged_k_min;
   logic [4:0]  staged_k_max;
+  logic [44:0] staged_next;
+
+  assign staged_next = write_delayed ? {cfg_inc, cfg_set, cfg_k_min, cfg_k_max}
+                                     : {staged_inc, staged_set, staged_k_min, staged_k_max};
 
   always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,13 +124,17 @@ module cwd_nco #(
       staged_set <= '0;
       staged_k_min <= RESET_K_MIN;
       staged_k_max <= RESET_K_MAX;
-    end else if (write_delayed) begin
-      staged_inc <= cfg_inc;
-      staged_set <= cfg_set;
-      staged_k_min <= cfg_k_min;
-      staged_k_max <= cfg_k_max;
+    end else begin
+      {staged_inc, staged_set, staged_k_min, staged_k_max} <= staged_next;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !staged_loads |-> staged_next == {staged_inc, staged_set, staged_k_min, staged_k_max}
+                      && group_steer_valid == {GROUPS{steer_valid}}
+                      && group_steer_lane == {GROUPS{steer_lane}}
+                      && group_steer_value == {GROUPS{steer_value}})
+    else $error("NCO staged configuration or steering bus changes while its gate is closed");
 
   // Start of acquisition
   logic                started;
@@ -228,17 +226,47 @@ module cwd_nco #(
     .gated_clk   (config_clk)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-    !config_loads |-> !((dp_en && arm) || (dp_en && frame_end) || (!dp_en && idle_load)
-                        || (dp_en && segment_end)))
-    else $error("NCO configuration in force or tag loads while its gate is closed");
-
   // Configuration in force
   logic [2:0]  current_set;
   logic [4:0]  current_k_min;
   logic [4:0]  current_k_max;
   logic        current_marker;
   logic        current_clear;
+
+  logic [31:0] inc_active_next;
+  logic [2:0]  current_set_next;
+  logic [4:0]  current_k_min_next;
+  logic [4:0]  current_k_max_next;
+  logic        current_marker_next;
+  logic        current_clear_next;
+
+  always_comb begin
+    inc_active_next = inc_active;
+    current_set_next = current_set;
+    current_k_min_next = current_k_min;
+    current_k_max_next = current_k_max;
+    current_marker_next = current_marker;
+    current_clear_next = current_clear;
+    if (dp_en) begin
+      if (arm) begin
+        inc_active_next = staged_inc;
+        current_set_next = staged_set;
+        current_k_min_next = staged_k_min;
+        current_k_max_next = staged_k_max;
+      end
+      if (frame_end) begin
+        current_marker_next = arm;
+        current_clear_next = arm & clear_pending;
+      end
+    end else if (idle_load) begin
+      inc_active_next = staged_inc;
+      current_set_next = staged_set;
+      current_k_min_next = staged_k_min;
+      current_k_max_next = staged_k_max;
+      current_marker_next = 1'b1;
+      current_clear_next = current_clear | clear_pending;
+    end
+  end
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -248,24 +276,13 @@ module cwd_nco #(
       current_k_max <= RESET_K_MAX;
       current_marker <= 1'b0;
       current_clear <= 1'b0;
-    end else if (dp_en) begin
-      if (arm) begin
-        inc_active <= staged_inc;
-        current_set <= staged_set;
-        current_k_min <= staged_k_min;
-        current_k_max <= staged_k_max;
-      end
-      if (frame_end) begin
-        current_marker <= arm;
-        current_clear <= arm & clear_pending;
-      end
-    end else if (idle_load) begin
-      inc_active <= staged_inc;
-      current_set <= staged_set;
-      current_k_min <= staged_k_min;
-      current_k_max <= staged_k_max;
-      current_marker <= 1'b1;
-      current_clear <= current_clear | clear_pending;
+    end else begin
+      inc_active <= inc_active_next;
+      current_set <= current_set_next;
+      current_k_min <= current_k_min_next;
+      current_k_max <= current_k_max_next;
+      current_marker <= current_marker_next;
+      current_clear <= current_clear_next;
     end
   end
 
@@ -289,6 +306,13 @@ module cwd_nco #(
   end
 
   // Tag for the CIC output that ends with this bit
+  logic [14:0] tag_next;
+
+  assign tag_next = (dp_en && segment_end)
+                  ? {current_set, current_k_min, current_k_max, current_marker & first_segment,
+                     current_clear & first_segment}
+                  : {tag_set, tag_k_min, tag_k_max, tag_marker, tag_dc_clear};
+
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_set <= '0;
@@ -296,13 +320,16 @@ module cwd_nco #(
       tag_k_max <= RESET_K_MAX;
       tag_marker <= 1'b0;
       tag_dc_clear <= 1'b0;
-    end else if (dp_en && segment_end) begin
-      tag_set <= current_set;
-      tag_k_min <= current_k_min;
-      tag_k_max <= current_k_max;
-      tag_marker <= current_marker & first_segment;
-      tag_dc_clear <= current_clear & first_segment;
+    end else begin
+      {tag_set, tag_k_min, tag_k_max, tag_marker, tag_dc_clear} <= tag_next;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !config_loads |-> {inc_active_next, current_set_next, current_k_min_next, current_k_max_next,
+                       current_marker_next, current_clear_next, tag_next}
+                      == {inc_active, current_set, current_k_min, current_k_max, current_marker,
+                          current_clear, {tag_set, tag_k_min, tag_k_max, tag_marker, tag_dc_clear}})
+    else $error("NCO configuration in force or tag changes while its gate is closed");
 
 endmodule

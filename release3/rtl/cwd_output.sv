@@ -166,6 +166,49 @@ module cwd_output (
   );
 
   // Write side
+  // A drop at the edge of a read of DROPPED is left out of the value read
+  // and starts the next count.
+  logic        hold_full_next;
+  logic [47:0] hold_sample_next;
+  logic        hold_marker_next;
+  logic        marker_carry_next;
+  logic [9:0]  stored_next;
+  logic        overflow_next;
+  logic [15:0] dropped_count;
+  logic [15:0] dropped_next;
+
+  assign dropped = dropped_count;
+
+  always_comb begin
+    hold_full_next = hold_full;
+    hold_sample_next = hold_sample;
+    hold_marker_next = hold_marker;
+    if (accept) begin
+      hold_full_next = 1'b1;
+      hold_sample_next = {dc_i, dc_q};
+      hold_marker_next = dc_marker || marker_carry;
+    end else if (write_now) begin
+      hold_full_next = 1'b0;
+    end
+
+    marker_carry_next = marker_carry;
+    if (drop && dc_marker) begin
+      marker_carry_next = 1'b1;
+    end else if (accept) begin
+      marker_carry_next = 1'b0;
+    end
+
+    dropped_next = dropped_count;
+    if (dropped_read) begin
+      dropped_next = {15'd0, drop};
+    end else if (drop && (dropped_count != 16'hFFFF)) begin
+      dropped_next = dropped_count + 16'd1;
+    end
+  end
+
+  assign stored_next = write_now ? stored_count + 10'd1 : stored_count;
+  assign overflow_next = drop || (overflow && !overflow_clear);
+
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_full <= 1'b0;
@@ -174,54 +217,24 @@ module cwd_output (
       marker_carry <= 1'b0;
       stored_count <= 10'd0;
       overflow <= 1'b0;
-    end else begin
-      if (accept) begin
-        hold_full <= 1'b1;
-        hold_sample <= {dc_i, dc_q};
-        hold_marker <= dc_marker || marker_carry;
-      end else if (write_now) begin
-        hold_full <= 1'b0;
-      end
-
-      if (drop && dc_marker) begin
-        marker_carry <= 1'b1;
-      end else if (accept) begin
-        marker_carry <= 1'b0;
-      end
-
-      if (write_now) begin
-        stored_count <= stored_count + 10'd1;
-      end
-
-      overflow <= drop || (overflow && !overflow_clear);
-    end
-  end
-
-  // Dropped-sample count
-  // A drop at the edge of a read is left out of the value read and starts
-  // the next count.
-  logic [15:0] dropped_count;
-
-  assign dropped = dropped_count;
-
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
       dropped_count <= 16'd0;
-    end else if (dropped_read) begin
-      dropped_count <= {15'd0, drop};
-    end else if (drop && (dropped_count != 16'hFFFF)) begin
-      dropped_count <= dropped_count + 16'd1;
+    end else begin
+      hold_full <= hold_full_next;
+      hold_sample <= hold_sample_next;
+      hold_marker <= hold_marker_next;
+      marker_carry <= marker_carry_next;
+      stored_count <= stored_next;
+      overflow <= overflow_next;
+      dropped_count <= dropped_next;
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
-    !write_load |-> !(accept
-                      || write_now
-                      || (drop && dc_marker)
-                      || (overflow != (drop || (overflow && !overflow_clear)))
-                      || dropped_read
-                      || (drop && (dropped_count != 16'hFFFF))))
-    else $error("output write side loads while its gate is closed");
+    !write_load |-> {hold_full_next, hold_sample_next, hold_marker_next, marker_carry_next, stored_next,
+                     overflow_next, dropped_next}
+                    == {hold_full, hold_sample, hold_marker, marker_carry, stored_count, overflow,
+                        dropped_count})
+    else $error("output write side changes while its gate is closed");
 
   // Marker flags
   // The macro word has no spare bit, so each entry's marker sits in a flop
@@ -260,14 +273,6 @@ module cwd_output (
     .gated_clk   (read_clk)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
-    !read_load |-> !(read_now
-                     || (fetch_valid != read_now)
-                     || fetch_valid
-                     || (read_valid != fetch_valid)
-                     || read_valid))
-    else $error("output read pipeline loads while its gate is closed");
-
   // Bank read data clocks
   // Each bank's read register opens only in the cycle after a read of that
   // bank, so it takes nothing but read data and holds still otherwise.
@@ -291,15 +296,16 @@ module cwd_output (
     .gated_clk   (read_data_clk_1)
   );
 
-  // A shift cycle loads the fetch stage from the scan chain, so the checks
-  // leave out reads issued in one.
+  // A bank's output holds from one read of it to the next, but is unknown
+  // before the first and survives a reset, so each check compares the
+  // register with it only where the queue takes the word.
   assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
-    !read_data_load[0] |-> !$past(read_now && !issued_count[8] && !scan_en))
-    else $error("output bank 0 read data loads while its gate is closed");
+    !read_data_load[0] && read_valid && !read_bank |-> read_data_0 == bank_rdata_0)
+    else $error("output bank 0 read data differs from the bank while its gate is closed");
 
   assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
-    !read_data_load[1] |-> !$past(read_now && issued_count[8] && !scan_en))
-    else $error("output bank 1 read data loads while its gate is closed");
+    !read_data_load[1] && read_valid && read_bank |-> read_data_1 == bank_rdata_1)
+    else $error("output bank 1 read data differs from the bank while its gate is closed");
 
   // Bank read data
   // These are the registers at the macro pins, with no logic in front,
@@ -322,6 +328,29 @@ module cwd_output (
   end
 
   // Read pipeline
+  logic [9:0]  issued_next;
+  logic        fetch_marker_next;
+  logic [9:0]  queued_next;
+  logic [2:0]  queue_tail_next;
+  logic [47:0] queue_data_next [QUEUE_DEPTH];
+  logic        queue_marker_next [QUEUE_DEPTH];
+
+  assign issued_next = read_now ? issued_count + 10'd1 : issued_count;
+  assign fetch_marker_next = marker_flags[issued_count[8:0]];
+
+  always_comb begin
+    queue_data_next = queue_data;
+    queue_marker_next = queue_marker;
+    queued_next = queued_count;
+    queue_tail_next = queue_tail;
+    if (read_valid) begin
+      queue_data_next[queue_tail] = read_bank ? read_data_1 : read_data_0;
+      queue_marker_next[queue_tail] = read_marker;
+      queued_next = queued_count + 10'd1;
+      queue_tail_next = next_index(queue_tail);
+    end
+  end
+
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       issued_count <= 10'd0;
@@ -338,25 +367,32 @@ module cwd_output (
         queue_marker[i] <= 1'b0;
       end
     end else begin
-      if (read_now) begin
-        issued_count <= issued_count + 10'd1;
-      end
+      issued_count <= issued_next;
       fetch_valid <= read_now;
       fetch_bank <= issued_count[8];
-      fetch_marker <= marker_flags[issued_count[8:0]];
+      fetch_marker <= fetch_marker_next;
 
       read_valid <= fetch_valid;
       read_bank <= fetch_bank;
       read_marker <= fetch_marker;
 
-      if (read_valid) begin
-        queue_data[queue_tail] <= read_bank ? read_data_1 : read_data_0;
-        queue_marker[queue_tail] <= read_marker;
-        queued_count <= queued_count + 10'd1;
-        queue_tail <= next_index(queue_tail);
-      end
+      queue_data <= queue_data_next;
+      queue_marker <= queue_marker_next;
+      queued_count <= queued_next;
+      queue_tail <= queue_tail_next;
     end
   end
+
+  // The bank and marker of a stage are read only while it is valid, so they
+  // are compared only where the stage would be valid after the edge.
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    !read_load |-> {issued_next, read_now, fetch_valid, queued_next, queue_tail_next}
+                   == {issued_count, fetch_valid, read_valid, queued_count, queue_tail}
+                   && queue_data_next[queue_tail] == queue_data[queue_tail]
+                   && queue_marker_next[queue_tail] == queue_marker[queue_tail]
+                   && (!read_now || {issued_count[8], fetch_marker_next} == {fetch_bank, fetch_marker})
+                   && (!fetch_valid || {fetch_bank, fetch_marker} == {read_bank, read_marker}))
+    else $error("output read pipeline changes while its gate is closed");
 
   // Response register
   logic response_pending;
@@ -390,20 +426,18 @@ module cwd_output (
     .gated_clk   (response_clk)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
-    !response_load |-> !((resp_valid && resp_ready)
-                         || (load && (send_response || send_marker || send_sample))))
-    else $error("output response group loads while its gate is closed");
+  logic [28:0] response_next;
+
+  assign response_next = (resp_valid && resp_ready) ? {!response_stored, resp_addr, resp_data}
+                                                    : {response_stored, response_addr, response_data};
 
   always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       response_stored <= 1'b0;
       response_addr <= 12'd0;
       response_data <= 16'd0;
-    end else if (resp_valid && resp_ready) begin
-      response_stored <= !response_stored;
-      response_addr <= resp_addr;
-      response_data <= resp_data;
+    end else begin
+      {response_stored, response_addr, response_data} <= response_next;
     end
   end
 
@@ -487,5 +521,13 @@ module cwd_output (
       marker_sent <= marker_sent_next;
     end
   end
+
+  // The counters load only with the output register, so their next values
+  // are taken under load.
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    !response_load |-> response_next == {response_stored, response_addr, response_data}
+                       && (!load || {popped_next, queue_head_next, response_taken_next, marker_sent_next}
+                                    == {popped_count, queue_head, response_taken, marker_sent}))
+    else $error("output response group changes while its gate is closed");
 
 endmodule
