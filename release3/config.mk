@@ -15,7 +15,7 @@ export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/cwd_rx_160_func.sdc
 # Bank 0 stands where 2.0's buffer stands, and bank 1 below it, mirrored,
 # with the same east side and an 80 um channel between their pin rows for
 # the logic at their pins (flow/macros.tcl). Bank 1 and its keep-out cover
-# 8 of the 58 spare cluster points of 2.0, so 50 clusters remain.
+# 4 of the 58 spare cluster points of 2.0, so 54 clusters remain.
 # OUTPUT_BANKS = 1 keeps 2.0's single buffer and its 58 clusters, for RTL
 # with one bank.
 OUTPUT_BANKS ?= 2
@@ -23,10 +23,15 @@ ifeq ($(OUTPUT_BANKS),2)
 export MACRO_OUTPUT_BUFFER = u_output.u_buffer_0.*
 export MACRO_OUTPUT_BUFFER_1 = u_output.u_buffer_1.*
 export MACRO_OUTPUT_BANK_CHANNEL = 80
-export SPARE_CLUSTERS = 50
+export SPARE_CLUSTERS = 54
 endif
 
 # Clock tree
 # The core_clk pin drives the trunk buffers directly, without the tree
 # builder's buffers ahead of them (flow/cts_repair.tcl).
 export CLOCK_ROOT_DIRECT = 1
+
+# Routed repairs
+# The sign-off's extraction at the fast corner reads 16 to 30 ps less hold
+# than the flow's own, so the routed hold repair keeps 0.1 ns.
+export ECO_HOLD_GUARD = 0.1
