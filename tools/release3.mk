@@ -45,6 +45,10 @@ R3_PLACE_INPUTS := $(R3_DIR)/outline.txt flow/scan_stitch.tcl flow/spares.tcl fl
 R3_CHECK_SETTINGS := FLOORPLAN_UTILIZATION=61 $(if $(filter 2,$(R3_OUTPUT_BANKS)),MACRO_OUTPUT_BUFFER=u_output.u_buffer_0.* \
 	MACRO_OUTPUT_BUFFER_1=u_output.u_buffer_1.* MACRO_OUTPUT_BANK_CHANNEL=80)
 
+# The routed repairs run in this make, so they take the hold guard of
+# release3/config.mk from here.
+R3_ECO_HOLD_GUARD := $(shell sed -n 's/^export ECO_HOLD_GUARD = //p' release3/config.mk)
+
 # The layout check starts from 3.0's own utilization, 61%, with the same
 # 11 points for the tree and repairs as 1.0 (53 to 64%).
 # The clock insertion bound of 3.0 is 1.65 ns (specification, Release 3.0,
@@ -62,6 +66,7 @@ R3_LAYOUT := FLOW_DIR=$(R3_DIR) RTL_FILES="$(R3_RTL)" \
 	FINAL_GDS_COPY="$(PYTHON_EXE) scripts/gds_nodate.py" \
 	CLOCK_LIMITS="CLOCK_SKEW_LIMIT=0.30 CLOCK_INSERTION_LIMIT=1.65 PORT_SPREAD_LIMIT=0.30" \
 	FLOORPLAN_VALUES="FLOORPLAN_ASPECT=2 FLOORPLAN_UTILIZATION=61" FINAL_UTILIZATION_MAX=72 \
+	ECO_HOLD_GUARD=$(R3_ECO_HOLD_GUARD) \
 	HANDOFF_DIR=$(R3_DIR)/handoff HANDOFF_FINAL_DEF=$(R3_ROUTE)/final.def HANDOFF_FINAL_GDS=$(R3_ROUTE)/final.gds \
 	VIEWS_DIR=views/3.0 VIEWS_CHECK_DIR=$(R3_DIR)/views_check SCAN_DIR=$(R3_DIR)/scan \
 	NETLIST=$(R3_ROUTE)/final.def REPORT_DIR=$(R3_DIR)/reports
