@@ -139,10 +139,6 @@ module cwd_halfband (
   logic        preadd_last;
   logic [2:0]  preadd_stage;
 
-  logic        partial_valid;
-  logic        partial_first;
-  logic        partial_last;
-  logic [2:0]  partial_stage;
 
   logic        product_valid;
   logic        product_first;
@@ -192,7 +188,6 @@ module cwd_halfband (
                                   || access_valid
                                   || fetch_valid
                                   || preadd_valid
-                                  || partial_valid
                                   || product_valid
                                   || sum_valid
                                   || accum_done);
@@ -467,10 +462,6 @@ module cwd_halfband (
       preadd_first <= 1'b0;
       preadd_last <= 1'b0;
       preadd_stage <= '0;
-      partial_valid <= 1'b0;
-      partial_first <= 1'b0;
-      partial_last <= 1'b0;
-      partial_stage <= '0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
@@ -506,15 +497,11 @@ module cwd_halfband (
       preadd_last <= fetch_last;
       preadd_stage <= fetch_stage;
 
-      partial_valid <= preadd_valid;
-      partial_first <= preadd_first;
-      partial_last <= preadd_last;
-      partial_stage <= preadd_stage;
 
-      product_valid <= partial_valid;
-      product_first <= partial_first;
-      product_last <= partial_last;
-      product_stage <= partial_stage;
+      product_valid <= preadd_valid;
+      product_first <= preadd_first;
+      product_last <= preadd_last;
+      product_stage <= preadd_stage;
 
       sum_valid <= product_valid;
       sum_first <= product_first;
@@ -541,9 +528,9 @@ module cwd_halfband (
                                && write_ptr_next[seq_stage] == write_ptr[seq_stage]
                                && written_next[seq_stage] == written[seq_stage]
                                && {issue_next[16], issue_valid, access_valid, fetch_valid, preadd_valid,
-                                   partial_valid, product_valid, sum_valid && sum_last, accum_done}
-                               == {issue_valid, access_valid, fetch_valid, preadd_valid, partial_valid,
-                                   product_valid, sum_valid, accum_done, result_valid})
+                                   product_valid, sum_valid && sum_last, accum_done}
+                               == {issue_valid, access_valid, fetch_valid, preadd_valid, product_valid,
+                                   sum_valid, accum_done, result_valid})
     else $error("half-band control changes while its gate is closed");
 
   // Newest pair of the job for terms 0 (odd sample) and 1 (even sample)
@@ -559,8 +546,7 @@ module cwd_halfband (
   end
 
   // The MAC pipelines are clocked only while a term is in flight
-  assign mac_active = access_valid | fetch_valid | preadd_valid | partial_valid | product_valid | sum_valid
-                    | accum_done;
+  assign mac_active = access_valid | fetch_valid | preadd_valid | product_valid | sum_valid | accum_done;
 
   // Memories
   cwd_sram_256x48 u_state_i (

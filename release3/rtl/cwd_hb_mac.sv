@@ -26,7 +26,6 @@ module cwd_hb_mac (
   logic [23:0] operand_a;
   logic [23:0] operand_b;
   logic [24:0] preadd;
-  logic [28:0] slice_product [4];
   logic [32:0] partial_low;
   logic [32:0] partial_high;
   logic [40:0] product;
@@ -96,30 +95,14 @@ module cwd_hb_mac (
     end
   end
 
-  // Slice products on the four coefficient nibbles
-  // Only the top nibble carries the sign, so the lower three are taken as
-  // unsigned.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        slice_product[slice] <= '0;
-      end
-    end else begin
-      slice_product[0] <= 29'($signed(preadd) * $signed({1'b0, coef[3:0]}));
-      slice_product[1] <= 29'($signed(preadd) * $signed({1'b0, coef[7:4]}));
-      slice_product[2] <= 29'($signed(preadd) * $signed({1'b0, coef[11:8]}));
-      slice_product[3] <= 29'($signed(preadd) * $signed(coef[15:12]));
-    end
-  end
-
   // Partial products on the two coefficient bytes
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_low <= '0;
       partial_high <= '0;
     end else begin
-      partial_low <= 33'($signed(slice_product[0])) + {slice_product[1], 4'd0};
-      partial_high <= 33'($signed(slice_product[2])) + {slice_product[3], 4'd0};
+      partial_low <= 33'($signed(preadd) * $signed({1'b0, coef[7:0]}));
+      partial_high <= 33'($signed(preadd) * $signed(coef[15:8]));
     end
   end
 
