@@ -17,6 +17,10 @@ R3_DESIGN := design.json
 R3_TB := $(sort $(wildcard tb/*.sv))
 R3_FUNC_SDC := constraints/cwd_rx_160_func.sdc
 R3_PERIOD := 6.25
+# The bench's time as the sign-off measured it on the 3.0 sources (89 s in
+# its bench check), rounded up; the three runs that fill 512 samples take
+# most of it.
+R3_BENCH_SECONDS := 90
 
 # Sources
 # R3_RTL_DIR=release2/rtl runs the flow on 2.0's RTL, whose buffer is one
@@ -104,9 +108,11 @@ $(R3_DIR)/design.json: $(R3_DIR)/sums/src.sum
 		-e 's|"port": "core_clk", "period_ns": 7.0, "target_ns": 7.0|"port": "core_clk", "period_ns": $(R3_PERIOD), "target_ns": $(R3_PERIOD)|' \
 		-e 's|"data": \["tests/cases"\]|"data": [$(R3_BENCH_DATA)]|' \
 		-e '/"plusargs": \[/,/\]/s|^\( *"+[^"]*\)"|\1 +period_ns=$(R3_PERIOD)"|' \
+		-e 's|"seconds": 40,|"seconds": $(R3_BENCH_SECONDS),|' \
 		$(R3_SRC)/design.json > $@.new
 	@for line in '"port": "core_clk", "period_ns": $(R3_PERIOD), "target_ns": $(R3_PERIOD)' \
-		'"config": "release3/config.mk"' '"sdc": ["$(R3_FUNC_SDC)"]' '"data": [$(R3_BENCH_DATA)]'; do \
+		'"config": "release3/config.mk"' '"sdc": ["$(R3_FUNC_SDC)"]' '"data": [$(R3_BENCH_DATA)]' \
+		'"seconds": $(R3_BENCH_SECONDS),'; do \
 		grep -qF "$$line" $@.new || { echo "FAIL: design.json of 3.0 lacks $$line"; rm $@.new; exit 1; }; done
 	@runs=$$(sed -n '/"plusargs": \[/,/\]/p' $@.new | grep -c '^ *"+'); \
 	timed=$$(grep -c '^ *"+.* +period_ns=$(R3_PERIOD)"' $@.new); \
