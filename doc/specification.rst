@@ -1309,7 +1309,8 @@ by 0.116 ns, and keeps 0.07 to 0.35 ns in the other near classes
      - Change in 3.0
    * - half-band multiply
      - -0.116 ns
-     - RTL: one more MAC stage (below)
+     - planned as one more MAC stage; closed by synthesis and repair at
+       6.25 ns instead (below)
    * - SRAM reads (coefficient, state, output)
      - +0.066 to +0.342 ns
      - layout: capture registers at the macro pins, no repair buffer on the
@@ -1348,81 +1349,16 @@ depth to the CIC input would then be 6 edges, still within 8.
 Half-band engine
 ~~~~~~~~~~~~~~~~
 
-The multiply splits the coefficient into four 4-bit slices. In the cycle
-that reads the pre-add register, each MAC forms the four products of the 25-bit pre-add
-sum with one slice (three unsigned, the top one signed), 29 bits each, and
-registers them. The next cycle adds them in pairs into ``partial_low`` and
-``partial_high`` as before, and the product and accumulate stages follow
-unchanged. That is one stage more and 116 registers more in each MAC,
-clocked through the MAC's gate, which opens only while a term is in flight.
-The control pipeline gets the matching stage (``partial_*``), and
-``mac_active`` and the control gate's enable include its valid bit.
-
-.. list-table:: One term in the engine, cycle by cycle
-   :header-rows: 1
-
-   * - Cycle
-     - 2.0
-     - 3.0
-   * - 0
-     - sequencer: term, coefficient request
-     - same
-   * - 1
-     - issue: state address at the bank, write of the new pair on the
-       centre term
-     - same
-   * - 2
-     - access: bank read, coefficient at the port
-     - same
-   * - 3
-     - fetch: state word at the pins, operands chosen
-     - same
-   * - 4
-     - pre-add: partial products from the pre-add sum and ``coef``
-     - pre-add: four slice products from the pre-add sum and ``coef``
-   * - 5
-     - product: ``partial_high`` x 256 + ``partial_low``
-     - partial: slice products added into ``partial_low`` and
-       ``partial_high``
-   * - 6
-     - sum: accumulate (cleared on the first term)
-     - product
-   * - 7
-     - round: last term's sum rounded and saturated into ``result``
-     - sum
-   * - 8
-     - result valid: next stage's even or odd input register loads
-     - round
-   * - 9
-     -
-     - result valid
-
-A job's terms issue one a cycle, so the added stage adds one cycle to every
-result and nothing to the engine's throughput (about 150 busy cycles in a
-frame of 2,048). The hazards of a deeper MAC were checked against this
-table:
-
-- A result reaches the next stage's input register, not its delay line. The
-  next stage's job starts only when its pair is complete, reads the pair for
-  its first two terms, and writes it into its delay line in its centre
-  term's issue slot. Stage 1's next input arrives 64 cycles after its pair
-  is complete, and its job reads the pair within 16 cycles, behind at most
-  the job in progress. Later stages wait behind at most one job of each
-  earlier stage (about 35 cycles) and get their next input 128 cycles or
-  more later, so a pair is never overwritten before it is read.
-- A stage's own delay line is written at the issue of its centre term and
-  read only by its later jobs, which need new input first. The MAC depth does
-  not enter.
-- In a freeze every MAC and control register stops on ``dp_en``, the added
-  stage included, and a product in that stage waits there. A state read in
-  flight is held as in 2.0.
-- A coefficient-set change is carried by tag, as in 2.0. Each pair keeps the
-  set, marker, DC clear and DC bounds of its newest input, the sequencer
-  takes the set from that tag, and the DC canceller takes the others from
-  stage 5's tag with the sample. Nothing is timed from the frame boundary,
-  so five more cycles of latency change no sample. The coefficients of a
-  term are read before its pre-add, so a product in the added stage already
-  holds them.
+The plan split the multiply into four slice products on the coefficient's
+nibbles, a stage more in each MAC with 116 registers, and the review
+checked that stage against the delay lines, the freeze and a set change
+(R7 in :doc:`design_review`). The stage was built and met timing, but it
+cost about 0.6 mW of registers and clock tree behind the MAC gates, and the
+layout drew 30.26 mW against the goal of 30.0 mW (``runs/speed-2.rst``).
+Meanwhile 2.0's multiply, synthesized and repaired for 6.25 ns instead of
+7.0 ns, had routed with 0.39 ns to spare. The stage was therefore taken out
+again, and the MACs and the engine's schedule are 2.0's. The worst path of
+the layout is now the pre-add, from the operand select to ``preadd``.
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -1544,11 +1480,11 @@ Expected power
 ~~~~~~~~~~~~~~
 
 2.0 draws 26.15 mW at 142.86 MHz (run signoff-8), 0.183 nJ a cycle, which
-is 29.29 mW at 160 MHz. The added MAC stage (232 registers behind gates open
-about a tenth of the time), the bank registers and the 256 extra marker
-flags (clocked once a sample) add about 0.2 mW, and the second bank adds
-its leakage and nothing per access, since only the bank addressed is
-enabled. Repair at the faster clock adds larger cells and buffers, about
+is 29.29 mW at 160 MHz. The plan counted the added MAC stage (232 registers
+behind gates open about a tenth of the time), the bank registers and the
+256 extra marker flags (clocked once a sample) at about 0.2 mW, and the
+second bank adds its leakage and nothing per access, since only the bank
+addressed is enabled. Repair at the faster clock adds larger cells and buffers, about
 2.5%. That gives 29.29 + 0.2 = 29.49 mW, and 30.2 mW with the repair, 0.2 mW
 over the goal of 30.0 mW, and the glitch power of the adder trees is not in
 it. Power is therefore judged after placement with our own power report at
@@ -1557,6 +1493,65 @@ a cause that the breakdown shows, are the repair's upsizing on paths with
 slack, the clock tree's leaf buffers, and the hold buffers. If the adder
 trees miss timing after placement, a register after level 1 (about 1 mW)
 would put the goal out of reach, so that miss would be listed.
+
+The MAC stage turned out to cost about 0.6 mW, three times the plan's share,
+because the tree below the MAC gates grew with it. Without it the routed
+layout draws 28.89 mW (``runs/speed-2.rst``). The adder trees met timing
+with their table-fed levels.
+
+As built
+~~~~~~~~
+
+The 3.0 RTL keeps every gate of 2.0 and adds two, so the block has 110.
+The new ones clock the two banks' read registers, each with a read of its
+own bank in the fetch stage as its enable. The output stage grows by 310
+registers (256 marker flags, a second read register of 48, two bank bits
+and a bit more in each of the four counters), so synthesis gives 5,646
+registers, against 5,336 in 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+     - Count
+   * - ``u_output.u_read_data_gate_0``
+     - a read of bank 0 in the fetch stage (``fetch_valid`` and not
+       ``fetch_bank``)
+     - ``read_data_0``
+     - 48
+   * - ``u_output.u_read_data_gate_1``
+     - a read of bank 1 in the fetch stage
+     - ``read_data_1``
+     - 48
+   * - ``u_output.u_read_gate``
+     - as in 2.0
+     - ``issued_count``, fetch and read stages with their bank bits,
+       prefetch queue and its counters
+     - 274
+   * - ``u_output.u_flag_gate``
+     - a write of the held sample into either bank
+     - ``marker_flags``
+     - 512
+
+Each gated group's next state is now written once (``*_next``), and the
+gated registers take it. Beside each gate a check on the free clock fails
+if the group's next value differs from its present value while the gate is
+closed. It replaces 2.0's assertion, which negated the enable's own terms
+and so could only fail if the enable's line itself was edited. Fields of a
+pipeline stage are compared only where the stage is valid, the half-band
+control check runs only while the enable is high, and the banks' read
+registers are compared with their bank where the queue takes the word. The
+MAC data registers and the freeze gates of 1.2 have no such check, because
+their registers load on every edge of their gated clock. The lanes' table
+lookup is written as continuous assignments and a table, which gives the
+same netlist and about halves the bench's time in Verilator
+(``runs/bench-time-1.rst``).
+
+REVISION reads 0x0300 from the same 16 tie cells as in 2.0. The layout
+seeds 54 spare clusters, since the mirrored bank covers four of the 58
+points of 2.0's grid.
 
 Test
 ~~~~

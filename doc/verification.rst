@@ -494,3 +494,98 @@ numbers). The fourth is new to the draw:
 The testbench is locked, so none of these can get a run of its own.
 Coverage on the 2.0 sources is 99.4% of the lines and 97.2% of the
 branches.
+
+Release 3.0
+-----------
+
+The testbench of 3.0 is that of 2.0 with one more patch,
+``release3/tb.patch`` (hunks in :doc:`design_review`), and every run goes at
+the grade's period, ``+period_ns=6.25``. The output buffer holds 512
+samples, so the runs that fill it wait 256 frames longer than in 2.0.
+``overflow`` holds the uplink until samples 512 and 513 are dropped, reads
+LEVEL as 512 during the stall and checks the settled chain output over the
+512 stored samples. ``marker_drop`` drops the same two samples with its DC
+clear at frame 512 and expects the clear's marker before sample 514.
+``dropped`` fills 512 samples before its first drop. ``revision`` and
+``dropped`` expect REVISION to read 0x0300. The cases ``overflow`` and
+``marker_drop`` come from ``tests/cases/release3``, which ``make model3``
+writes for a 512-sample buffer, and ``make model3-check`` writes both depths
+again and compares them byte for byte with the committed files (at 256 with
+every file of ``tests/cases``).
+
+The patch was first run on the 2.0 RTL, where ``overflow``,
+``marker_drop``, ``dropped`` and ``revision`` fail as they must (LEVEL reads
+0x0100, OVERFLOW is set before sample 512, DROPPED reads 0x0180 for 0x0080,
+REVISION reads 0x0200) and the other seven runs pass.
+
+Gate checks
+~~~~~~~~~~~
+
+The 2.0 assertions beside the gates negated the enables' own terms, so they
+could only fail if an enable's line was edited. In 3.0 each gated group's
+next state is written once and a check on the free clock fails if that
+next value differs from the present one while the gate is closed (the
+specification's Release 3.0 section, As built). No run of the bench fires
+one. ``make r3-gate-bad`` applies each of the 29 patches
+``tests/cases/release3/gate_*.patch`` (2.0's 26 on the 3.0 RTL, both banks'
+read registers closed, and the banks' enables swapped) to a copy of the RTL
+and runs one run in the simulator: ``config``, ``overflow`` for the
+OVERFLOW clear and for bank 1, and ``dropped`` for the DROPPED read. Each
+run fails.
+
+Three of the mutants fail only through a next-value check, and the
+testbench's checks at the ports cannot see them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Seen by
+     - Why the ports do not show it
+   * - read-done term of the coefficient port's gate dropped
+     - ``engine_read_done`` and ``write_ptr`` of the port
+     - the pointer toggles late, at the next open edge, while the entries
+       keep reloading the same macro word, so ``coef`` and its order are
+       unchanged
+   * - result-valid term of the half-band control gate dropped
+     - the control chain's valid bits
+     - a result of stages 1 to 4 stays valid until the gate opens again,
+       and the next stage takes the same value then, well within its 128
+       cycles. A result of stage 5 did not stay valid in the run, and we did
+       not prove that none can.
+   * - read-valid term of the output read gate dropped
+     - ``read_valid``, the queue tail and ``queued_count``
+     - the last word of a burst waits in the read stage until the next
+       read, so each sample leaves about one sample period late, with its
+       value, order and LEVEL unchanged. The locked bench does not measure
+       that latency.
+
+The fourth mutant that 2.0 caught only by assertion, a dropped DROPPED-read
+term, now fails ``dropped`` at the ports, because the count reads nonzero
+there. Three drops were left out because they cannot change anything:
+``fetch_valid`` out of a bank's read enable only opens that gate more
+often, and a bank's output does not change between its reads.
+
+Output stage testbench
+~~~~~~~~~~~~~~~~~~~~~~
+
+The counters' wrap and the order of reads and writes around the bank steps
+lie too deep for the runs of ``design.json``, so the output stage has a
+testbench of its own, ``tests/output/cwd_output_tb.sv``. It drives
+``cwd_output`` alone, as the DC canceller and the command block would,
+and compares it with a queue model at every core edge: every sample leaves
+once and in order, LEVEL equals the samples held and never exceeds the
+capacity, drops set OVERFLOW and count in DROPPED (holding at 0xFFFF, with
+a drop at a read's edge counted for the next read), a dropped marker goes
+out before the next stored sample, responses go first, the output holds
+while ``out_ready`` is low, the four counters stay in order so that no read
+reaches a held slot, and at most one bank is enabled, with sample n in bank
+n[8] at address n[7:0]. The capacity is a parameter: ``make output-bench``
+runs the 3.0 stage at 512 and ``make output-bench-2.0`` the 2.0 stage at
+256, in the simulator or in Verilator. A run of seed 1 on 3.0 stores 11,863
+samples, drops 250,935, wraps the counters 11 times, crosses 45 bank steps
+in each direction and holds 512 samples 1,932 times, and fails if any such
+count is 0. ``make output-bench-bad`` and ``make output-bench-bad-3.0``
+apply eleven edits of the stage (among them a full buffer at 255, a lost
+carried marker, reads sent to the write's bank, both banks enabled, and a
+marker sent ahead of a waiting response), and the bench fails on each.
