@@ -284,9 +284,19 @@ r3-signoff-record:
 # The top takes 3.0 in place of 2.0, so the LEF may differ only in the
 # antenna figures of its pins and in its obstructions.
 R3_LEF := $(R3_DIR)/handoff/cwd_rx.lef
-.PHONY: r3-lef-compare
+.PHONY: r3-lef-compare r3-lef-compare-bad
 r3-lef-compare: $(R3_LEF) scripts/lef_compare.tcl
 	tclsh scripts/lef_compare.tcl $(R3_LEF) views/2.0/cwd_rx.lef
+
+# The comparison has to fail on a copy of the 3.0 LEF without the first
+# TopMetal1 strap of VDD.
+r3-lef-compare-bad: $(R3_LEF) scripts/lef_compare.tcl
+	@mkdir -p $(R3_DIR)/lef_compare_bad
+	@awk '/^  PIN VDD/ { pin = 1 } pin && /RECT/ && !done { done = 1; next } { print }' \
+		$(R3_LEF) > $(R3_DIR)/lef_compare_bad/cwd_rx.lef
+	@if tclsh scripts/lef_compare.tcl $(R3_DIR)/lef_compare_bad/cwd_rx.lef views/2.0/cwd_rx.lef \
+		> $(R3_DIR)/lef_compare_bad/compare.log; then echo "the LEF comparison passed a missing supply strap"; exit 1; fi
+	@grep "^FAIL" $(R3_DIR)/lef_compare_bad/compare.log
 
 # Own power and grid reports of 3.0, from the simulator's activity on the
 # routed netlist at 6.25 ns, with the hand-off SPEF of the typical corner
