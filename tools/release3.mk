@@ -292,7 +292,7 @@ r3-lef-compare: $(R3_LEF) scripts/lef_compare.tcl
 # TopMetal1 strap of VDD.
 r3-lef-compare-bad: $(R3_LEF) scripts/lef_compare.tcl
 	@mkdir -p $(R3_DIR)/lef_compare_bad
-	@awk '/^  PIN VDD/ { pin = 1 } pin && /RECT/ && !done { done = 1; next } { print }' \
+	@awk '/^  PIN VDD/ { pin = 1 } pin && /^ *RECT/ && !done { done = 1; next } { print }' \
 		$(R3_LEF) > $(R3_DIR)/lef_compare_bad/cwd_rx.lef
 	@if tclsh scripts/lef_compare.tcl $(R3_DIR)/lef_compare_bad/cwd_rx.lef views/2.0/cwd_rx.lef \
 		> $(R3_DIR)/lef_compare_bad/compare.log; then echo "the LEF comparison passed a missing supply strap"; exit 1; fi
