@@ -17,10 +17,10 @@ R3_DESIGN := design.json
 R3_TB := $(sort $(wildcard tb/*.sv))
 R3_FUNC_SDC := constraints/cwd_rx_160_func.sdc
 R3_PERIOD := 6.25
-# The bench's time as the sign-off measured it on the 3.0 sources (89 s in
-# its bench check), rounded up; the three runs that fill 512 samples take
-# most of it.
-R3_BENCH_SECONDS := 90
+# The bench's time as the sign-off measured it on the 3.0 sources (89 and
+# 91 s in two runs of its bench check), rounded up; the three runs that fill
+# 512 samples take most of it.
+R3_BENCH_SECONDS := 95
 
 # Sources
 # R3_RTL_DIR=release2/rtl runs the flow on 2.0's RTL, whose buffer is one
