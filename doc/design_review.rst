@@ -789,6 +789,11 @@ one.
      - the output stage's unit testbench (an assertion that no read reaches
        a held slot)
 
+The MAC stage that R7-1 and R7-10 read was built as planned and then
+taken out again, because synthesis for 6.25 ns closed the multiply without
+it and it cost about 0.6 mW (``runs/speed-2.rst``). The findings on it stand
+as reviewed.
+
 The patch ``release3/tb.patch`` changes these hunks of 2.0's testbench
 (line numbers in the bench after the three earlier patches). Besides the
 overflow, marker-drop and level checks, the ``dropped`` run fills the
