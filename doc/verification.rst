@@ -589,3 +589,44 @@ count is 0. ``make output-bench-bad`` and ``make output-bench-bad-3.0``
 apply eleven edits of the stage (among them a full buffer at 255, a lost
 carried marker, reads sent to the write's bank, both banks enabled, and a
 marker sent ahead of a waiting response), and the bench fails on each.
+
+Mutants of 3.0
+~~~~~~~~~~~~~~
+
+The sign-off's mutant check on the 3.0 sources (run ci-function-3) caught 25
+of the 30 mutants of its draw over all modules, one short of its bar of 26,
+and 19 of 20 in control logic. The RTL's next-value rewrite of 3.0 changed
+the text of many expressions, and the draw, which follows each expression's
+text, changed with it. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - ``u_nco.group_apply`` never reset, ``u_halfband.preadd_valid`` stuck
+       at 1
+     - equivalent, as argued for 1.0 above
+   * - the lane table's bound ``index <= 7'd64`` read as 65
+       (cwd_lane.sv:44)
+     - equivalent: the folded index is the offset (0 to 63) or 64 minus
+       the offset (1 to 64), so no index reaches 65
+   * - the DROPPED saturation test stuck open (cwd_output.sv:204)
+     - real: the count passes 0xFFFF after 65,536 drops, 134 million
+       cycles, which no run of the design's list reaches. The output
+       stage's testbench saturates DROPPED and fails on it
+       (``make output-bench-bad-3.0``, mutant ``saturation``)
+   * - ``u_halfband.u_coef_port.command_pending`` never reset
+     - real: a coefficient access pending at a core reset would complete
+       after it instead of being cancelled. The locked testbench never
+       resets the core with a coefficient access pending, and no test of
+       our own covers it yet
+   * - control draw: a marker sent ahead of a waiting response
+       (cwd_output.sv:459)
+     - real: a response and a marker at the queue's head at one load lose
+       the marker. The locked testbench never has both at once. The output
+       stage's testbench fails on it (mutant ``marker_priority``)
+
+The miss stands in ``signoff/pending``. A testbench of the whole block of
+our own could answer the last two as an extra bench of the sign-off, but
+such a bench does not count at a release.
