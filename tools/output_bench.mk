@@ -71,8 +71,9 @@ $(eval $(call output_bench_rules,-2.0,2.0,release2/rtl,256))
 # holds at 0xFFFE. The 3.0 list edits the two-bank port: reads sent to the
 # write's bank, read data always taken from bank 0, both banks enabled, two
 # reads in flight instead of four, the held sample written ahead of reads,
-# and a marker sent ahead of a waiting response (a survivor of the
-# sign-off's mutant check on the 3.0 sources).
+# a marker sent ahead of a waiting response, and a count that passes 0xFFFF
+# (the two survivors of the sign-off's mutant check on the 3.0 sources that
+# the design's runs cannot reach).
 OUTPUT_MUTANTS := capacity marker_carry clear_wins read_edge saturation
 OUTPUT_MUTANT_capacity := s/held == CAPACITY;/held == CAPACITY - 1'b1;/
 OUTPUT_MUTANT_marker_carry := s/dc_marker || marker_carry;/dc_marker;/
@@ -80,13 +81,14 @@ OUTPUT_MUTANT_clear_wins := s/overflow <= drop || (overflow \&\& !overflow_clear
 OUTPUT_MUTANT_read_edge := s/dropped_count <= {15'd0, drop};/dropped_count <= 16'd0;/
 OUTPUT_MUTANT_saturation := s/(dropped_count != 16'hFFFF)/(dropped_count != 16'hFFFE)/
 
-OUTPUT_MUTANTS-3.0 := bank_select read_bank both_banks queue_two write_first marker_priority
+OUTPUT_MUTANTS-3.0 := bank_select read_bank both_banks queue_two write_first marker_priority saturation
 OUTPUT_MUTANT-3.0_bank_select := s/sram_bank = write_now ? stored_count\[8\] : issued_count\[8\];/sram_bank = stored_count[8];/
 OUTPUT_MUTANT-3.0_read_bank := s/= read_bank ? read_data_1 : read_data_0;/= read_data_0;/
 OUTPUT_MUTANT-3.0_both_banks := s/bank_enable = {sram_enable \&\& sram_bank,/bank_enable = {sram_enable,/
 OUTPUT_MUTANT-3.0_queue_two := s/(outstanding < QUEUE_DEPTH\[9:0\])/(outstanding < 10'd2)/
 OUTPUT_MUTANT-3.0_write_first := s/write_now = hold_full \&\& (!read_wanted || accept);/write_now = hold_full;/
 OUTPUT_MUTANT-3.0_marker_priority := s/assign send_marker = !send_response \&\& head_valid/assign send_marker = head_valid/
+OUTPUT_MUTANT-3.0_saturation := s/end else if (drop \&\& (dropped_count != 16'hFFFF)) begin/end else if (drop) begin/
 
 # Mutant targets of one release: name suffix, RTL folder, capacity, defines
 define output_bench_mutants
