@@ -26,6 +26,15 @@ reason = "release 3.0 is a new layout that replaces release 2.0 at the top witho
 figure = "power_mw"
 max = 30.0
 
+# Our own testbench of the whole block, for two cases that no run of the
+# locked testbench makes: a read response at a load that would also send a
+# marker, and a core reset with a coefficient access waiting for the bank.
+# It counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "cwd_rx_extra_tb"
+files = ["tests/top/cwd_rx_extra_tb.sv"]
+plusargs = ["+test=marker_response +seed=1", "+test=coef_reset +seed=1"]
+
 # Hand-off views of release 3.0, each equal to the copy that make
 # r3-handoff just wrote. The GDS has no write date, so the manifest of the
 # rebuilt-only views is compared too.
