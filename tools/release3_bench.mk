@@ -64,3 +64,59 @@ $(R3_GATE_TARGETS): r3-gate-bad-%: r3-src
 	if [ "$$verdict" = "BENCH PASS" ] && [ "$$errors" -eq 0 ] && [ "$$status" -eq 0 ]; then \
 		echo "$*: $(call r3_gate_run,$*) passed, the mutant survives"; exit 1; fi; \
 	echo "$*: $(call r3_gate_run,$*) fails ($${verdict:-no verdict}, $$errors errors, $$closed gate assertions)"
+# Extra testbench of 3.0 (tests/top), in the simulator and in Verilator
+R3_EXTRA_DIR := $(R3_DIR)/extra_bench
+R3_EXTRA_TB := tests/top/cwd_rx_extra_tb.sv
+R3_EXTRA_TESTS := marker_response coef_reset
+R3_EXTRA_CASES := tests/cases/release3
+R3_EXTRA_VERILATOR := $(filter-out --top-module cwd_rx_tb,$(VERILATOR_FLAGS)) --top-module cwd_rx_extra_tb
+
+# $(1) run command, $(2) log. A run passes on BENCH PASS as its last
+# verdict, no error and exit 0.
+define r3_extra_verdict
+	$(1) > $(2) 2>&1; status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2) | tail -1); \
+	errors=$$(grep -cE '^(ERROR|FATAL):|%(Error|Fatal)' $(2)); \
+	[ "$$verdict" = "BENCH PASS" ] && [ "$$errors" -eq 0 ] && [ "$$status" -eq 0 ]
+endef
+
+.PHONY: r3-extra-bench r3-extra-bench-verilator r3-extra-bench-bad
+r3-extra-bench:
+	@mkdir -p $(R3_EXTRA_DIR)
+	@failed=0; for test in $(R3_EXTRA_TESTS); do \
+		$(call r3_extra_verdict,poppy sim +define+FUNCTIONAL --timescale 1ns/1ps -nospecify $(KIT_MODELS) \
+			$(R3_RTL) $(R3_EXTRA_TB) --top cwd_rx_extra_tb --threads 1 --build-threads $(BENCH_THREADS) \
+			--seed 1 +test=$$test +seed=1 +period_ns=$(R3_PERIOD),$(R3_EXTRA_DIR)/$$test.log) \
+			&& echo "$$test: BENCH PASS" || { echo "$$test: fails, see $(R3_EXTRA_DIR)/$$test.log"; failed=1; }; \
+	done; exit $$failed
+
+$(R3_EXTRA_DIR)/obj/Vcwd_rx_extra_tb: $(R3_RTL) $(R3_EXTRA_TB)
+	@mkdir -p $(R3_EXTRA_DIR)
+	verilator $(R3_EXTRA_VERILATOR) -Mdir $(R3_EXTRA_DIR)/obj $(KIT_MODELS) $(R3_RTL) $(R3_EXTRA_TB) \
+		> $(R3_EXTRA_DIR)/build.log 2>&1 || (tail -40 $(R3_EXTRA_DIR)/build.log; exit 1)
+
+r3-extra-bench-verilator: $(R3_EXTRA_DIR)/obj/Vcwd_rx_extra_tb
+	@failed=0; for test in $(R3_EXTRA_TESTS); do \
+		$(call r3_extra_verdict,$< +test=$$test +seed=1 +verilator+error+limit+1000000 +period_ns=$(R3_PERIOD),$(R3_EXTRA_DIR)/$$test.verilator.log) \
+			&& echo "$$test: BENCH PASS" || { echo "$$test: fails, see $(R3_EXTRA_DIR)/$$test.verilator.log"; failed=1; }; \
+	done; exit $$failed
+
+# Each extra_<test>.patch breaks a copy of the 3.0 RTL so that its test must
+# fail with its own message. Verilator runs them, as the sign-off's mutant
+# check does, because the simulator's unknowns would stop the command port
+# of the never-reset mutant before the check is reached.
+r3-extra-bench-bad:
+	@failed=0; for test in $(R3_EXTRA_TESTS); do \
+		case $$test in marker_response) message="markers in the first";; *) message="must be cancelled";; esac; \
+		dir=$(R3_EXTRA_DIR)/bad_$$test; rm -rf $$dir; mkdir -p $$dir/release3/rtl; \
+		cp $(R3_RTL) $$dir/release3/rtl/; \
+		patch -d $$dir -p1 -s --no-backup-if-mismatch < $(R3_EXTRA_CASES)/extra_$$test.patch || exit 1; \
+		verilator $(R3_EXTRA_VERILATOR) -Mdir $$dir/obj $(KIT_MODELS) $$(ls $$dir/release3/rtl/*.sv | sort) \
+			$(R3_EXTRA_TB) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+		if $(call r3_extra_verdict,$$dir/obj/Vcwd_rx_extra_tb +test=$$test +seed=1 +verilator+error+limit+1000000 \
+			+period_ns=$(R3_PERIOD),$$dir/run.log); then \
+			echo "$$test: passed on extra_$$test.patch, the mutant survives"; failed=1; \
+		elif ! grep -q "$$message" $$dir/run.log; then \
+			echo "$$test: fails on extra_$$test.patch, but not at its own check"; failed=1; \
+		else echo "$$test: fails on extra_$$test.patch, as it must"; fi; \
+	done; exit $$failed
