@@ -593,11 +593,12 @@ marker sent ahead of a waiting response), and the bench fails on each.
 Mutants of 3.0
 ~~~~~~~~~~~~~~
 
-The sign-off's mutant check on the 3.0 sources (run ci-function-3) caught 25
-of the 30 mutants of its draw over all modules, one short of its bar of 26,
-and 19 of 20 in control logic. The RTL's next-value rewrite of 3.0 changed
-the text of many expressions, and the draw, which follows each expression's
-text, changed with it. The survivors:
+The sign-off's mutant check on the 3.0 sources caught 25 of the 30 mutants
+of its draw over all modules with the design's own testbench (run
+ci-function-3), one short of the bar of 26, and 19 of 20 in control logic.
+The RTL's next-value rewrite of 3.0 changed the text of many expressions,
+and the draw, which follows each expression's text, changed with it. The
+survivors:
 
 .. list-table::
    :header-rows: 1
@@ -613,20 +614,25 @@ text, changed with it. The survivors:
        the offset (1 to 64), so no index reaches 65
    * - the DROPPED saturation test stuck open (cwd_output.sv:204)
      - real: the count passes 0xFFFF after 65,536 drops, 134 million
-       cycles, which no run of the design's list reaches. The output
-       stage's testbench saturates DROPPED and fails on it
-       (``make output-bench-bad-3.0``, mutant ``saturation``)
+       cycles, which no run of a testbench of the block reaches in the
+       check's time. The output stage's testbench saturates DROPPED and
+       fails on it (``make output-bench-bad-3.0``, mutant ``saturation``)
    * - ``u_halfband.u_coef_port.command_pending`` never reset
-     - real: a coefficient access pending at a core reset would complete
-       after it instead of being cancelled. The locked testbench never
-       resets the core with a coefficient access pending, and no test of
-       our own covers it yet
+     - real: a coefficient write waiting for the bank at a core reset
+       completes after it instead of being cancelled
    * - control draw: a marker sent ahead of a waiting response
        (cwd_output.sv:459)
      - real: a response and a marker at the queue's head at one load lose
-       the marker. The locked testbench never has both at once. The output
-       stage's testbench fails on it (mutant ``marker_priority``)
+       the marker
 
-The miss stands in ``signoff/pending``. A testbench of the whole block of
-our own could answer the last two as an extra bench of the sign-off, but
-such a bench does not count at a release.
+The locked testbench never makes the last two cases, so the block has a
+testbench of our own, ``tests/top/cwd_rx_extra_tb.sv``, which the 3.0
+sign-off configuration names as an extra bench. ``marker_response`` takes
+every word of a drain with a read response pending, so a marker at the
+queue's head must wait behind it. ``coef_reset`` holds a coefficient write
+behind the half-band engine and sweeps a core reset over the cycles in
+which it waits, where the interface requires the write to be cancelled,
+and checks every coefficient afterwards. Each fails on its mutant
+(``make r3-extra-bench-bad``). With it the check catches 26 of 30 (run
+mut3). At a release only the design's own testbench counts, and there the
+check stays at 25 of 30, so a release run fails it.
