@@ -38,3 +38,11 @@ power-1c,power 2.0 step 3,,,,,,,,sign-off power check on the layout with lane ad
 signoff-8,sign-off 2.0,0.612,0.0,0.121,0,0,700411,56.9,make signoff --record from a clean checkout of 885074b; 1.0 1.1 and 1.2 DEFs equal to the released ones; cwd_rx-2 SIGNOFF OPEN: every check passed but the power goal (26.15 mW against 21.0; pending); frozen ports pins pin order and outline equal to 1.2; views rebuilt equal; own checks and scan simulation pass
 release-4,release 2.0,0.612,0.0,0.121,0,0,700411,56.9,signoff --release on the build of signoff-8 (clean clone of 885074b); SIGNOFF FAIL on the pending power goal alone (26.15 mW against 21.0); record check passed
 releases-1,frozen releases,,,,,,,,make releases-check at fa48dc9: function checks of 1.0 1.1 and 1.2 pass; 1.1 proof and 1.2 bad inputs fail as they must; 1.0 bench and flow through placement pass; 21 minutes
+speed-1,2.0 at 160 MHz,-0.116,,0.121,,,,,2.0's routed layout (885074b) timed against constraints/cwd_rx_160_func.sdc at the slow corner; only the half-band multiply fails; SRAM reads +0.066 to +0.342; runs/speed-1.rst
+speed-2a,route 3.0 flow on 2.0 RTL,0.282,0.0,0.064,0,0,,56.5,2.0's RTL through the 3.0 flow at 6.25 ns with one output bank; own extraction; multiply +0.392; own power 28.82 mW
+speed-2b,route 3.0 with MAC stage,0.166,0.0,0.034,0,0,,65,first 3.0 RTL with the further MAC stage; partial sign-off: 29.41 mW; hold 34 ps at scan_in[4] (fast)
+speed-2c,route 3.0 with MAC stage,0.144,0.0,0.109,0,0,,65,gate checks and a routed hold guard of 0.1 ns; partial sign-off: 30.26 mW over the goal; clock tree +0.72 mW against 2b
+speed-2d,route 3.0,0.112,0.0,0.116,0,0,,63.4,MAC stage taken out (77e9ea5); partial sign-off: 28.89 mW; kept
+ci-function-3,function checks 3.0,,,,,,,,sign-off lock design bench coverage mutants on 3.0 sources: bench 91 s; coverage 99.6/98.2; mutants 25 of 30 (bar 26) and 19 of 20 in control
+mut3,mutants 3.0 with extra bench,,,,,,,,bench coverage and mutants with tests/top as an extra bench: 26 of 30 caught; at a release the design's own bench alone binds (25 of 30)
+signoff-9,sign-off 3.0,0.112,0.0,0.116,0,0,736432,63.4,make signoff --record from a clean checkout of 76dfbc6 in 64 minutes; 1.0 to 2.0 DEFs equal to the released ones; cwd_rx_160 SIGNOFF FAIL on mutants alone (25 of 30; no extra bench yet); 28.888 mW; own checks and scan simulation pass

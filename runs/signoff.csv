@@ -55,3 +55,17 @@ cwd_rx-eco2,setup_slack_ns,0.345333
 cwd_rx-eco2,synth_cells,37171
 cwd_rx-eco2,timed_endpoints,39811
 cwd_rx-eco2,wire_length_um,1.64161e+06
+cwd_rx_160,bench_cycles_per_sample,2048
+cwd_rx_160,cell_area_um2,736432
+cwd_rx_160,core_area_um2,1.65256e+06
+cwd_rx_160,die_area_um2,1.71494e+06
+cwd_rx_160,excepted_endpoints,11560
+cwd_rx_160,exceptions,19
+cwd_rx_160,hold_slack_ns,0.116218
+cwd_rx_160,max_delays_ns,28.25
+cwd_rx_160,period_ns,6.25
+cwd_rx_160,power_mw,28.8879
+cwd_rx_160,setup_slack_ns,0.111732
+cwd_rx_160,synth_cells,39878
+cwd_rx_160,timed_endpoints,40167
+cwd_rx_160,wire_length_um,1.76684e+06
