@@ -8,6 +8,90 @@ floorplan are in :doc:`specification`. The figures come from the final
 layout of release 1.0 unless they are marked as release 1.1 or 1.2 (see
 :doc:`release_notes`).
 
+Release 3.0
+-----------
+
+Release 3.0 is the 160 MHz speed grade of the block, a new layout that
+takes the place of 2.0 at the top. The die, the core, every signal pin
+with its shape, layer and place, and the pin order are 2.0's, and the
+sign-off's frozen check holds them to 2.0's final DEF. The power grid is
+built by the same script, and every supply shape of 2.0 stays where it was.
+The second output bank adds one TopMetal1 shape to each supply pin in the
+channel east of it, as 2.0's single bank has one beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Added shape (um)
+   * - ``VDD``
+     - TopMetal1, x 1,807.50 to 1,811.50, y 203.49 to 340.83
+   * - ``VSS``
+     - TopMetal1, x 1,816.62 to 1,820.62, y 203.90 to 340.42
+
+A top that feeds the block's straps from TopMetal2 may use them or leave
+them. The top must clock the block and the parts at its ports at 6.25 ns,
+and its own wire from the split of the core clock to the block's clock pin
+must stay within 0.1 ns, which the block's insertion bound of 1.65 ns
+assumes (:doc:`specification`, Release 3.0, Clock tree). What the top takes
+again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.0
+   * - abstract
+     - ``views/3.0/cwd_rx.lef``. Size, signal pins, their shapes and layers
+       and the obstructions are 2.0's, and every supply shape of 2.0 is kept
+       (``make r3-lef-compare``). The two supply shapes above are added, and
+       624 of the 711 antenna lines differ.
+   * - timing models
+     - ``views/3.0/cwd_rx_*.lib``, new, characterized against the 6.25 ns
+       constraints. At the slow corner the core clock reaches the registers
+       1.317 to 1.503 ns after the pin (mean 1.414 ns), against 1.417 to
+       1.596 ns (mean 1.506 ns) in 2.0, so a top balanced to 2.0's models
+       must balance its tree again.
+   * - scan chains
+     - ``views/3.0/cwd_rx_scan.txt``, new: 787 flops on each of the seven
+       core chains and 137 on the fabric chain, 5,646 in all.
+   * - layout, netlist, parasitics
+     - rebuilt by ``make r3-handoff`` in ``build/release3/handoff``, with
+       sizes and SHA-256 in ``views/3.0/MANIFEST.txt``.
+   * - constraints
+     - ``views/3.0/cwd_rx_func.sdc`` (the core clock at 6.25 ns with an
+       uncertainty of 0.1875 ns, the same outside delays in ns) and
+       ``cwd_rx_shift.sdc``, equal to 2.0's
+   * - output buffer
+     - 512 samples, LEVEL ``[9:0]`` (:doc:`interface`)
+   * - REVISION
+     - reads 0x0300
+
+The models carry timing only. The block's power at 160 MHz, at the typical
+corner, is in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Release 3.0, 160 MHz
+     - Release 2.0, 142.86 MHz
+     - Source
+   * - workload (the enable high 84% of the time)
+     - 28.89 mW
+     - 26.15 mW
+     - sign-off
+   * - enable low (window of the kbounds run)
+     - 4.78 mW
+     - 4.06 mW
+     - ``make r3-power-frozen``, our own report
+
+REVISION's 16 tie cells and their spares are placed as in 2.0. The spare
+clusters have 2.0's pitch and cell mix. Bank 1 covers four of 2.0's 58
+points, so there are 54:
+
+.. include:: spare_table_3.0.rst
+
 Release 2.0
 -----------
 
