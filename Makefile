@@ -154,21 +154,30 @@ ci-flow-2: r2-synth r2-place r2-timing r2-check-floorplan r2-check-floorplan-bad
 	r2-place-checks-bad r2-equivalence r2-early
 
 # Continuous integration of the head release, 3.0
-# Each step stops make when it fails, so the last line is reached only when
-# all nine have passed. Release 2.0 and the frozen releases 1.0, 1.1 and
-# 1.2 are checked by make releases-check at each release.
-.PHONY: ci
+# The sign-off's function checks, whose mutant check takes most of the
+# time, run beside the other steps, which run one after another. The
+# sources are copied first, so that the two never write them at once. Each
+# step stops make when it fails, so the last line is reached only when all
+# nine have passed. Release 2.0 and the frozen releases 1.0, 1.1 and 1.2
+# are checked by make releases-check at each release.
+.PHONY: ci ci-checks ci-steps
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory model3-check
+	$(MAKE) --no-print-directory r3-src
+	$(MAKE) --no-print-directory -j2 ci-checks ci-steps
+	@echo "ci: 9 passed, 0 failed"
+
+ci-checks:
 	$(MAKE) --no-print-directory ci-function-3
-	$(MAKE) --no-print-directory -j6 r3-gate-bad
+
+ci-steps:
+	$(MAKE) --no-print-directory -j4 r3-gate-bad
 	$(MAKE) --no-print-directory r3-bench
 	$(MAKE) --no-print-directory output-bench
 	$(MAKE) --no-print-directory bench-runs-bad
 	$(MAKE) --no-print-directory r3-xcheck
 	$(MAKE) --no-print-directory ci-flow-3
-	@echo "ci: 9 passed, 0 failed"
 
 # The earlier releases: the function checks, enable mutants, bench, output
 # stage testbench, four-state check and flow through placement of 2.0, the
