@@ -1566,3 +1566,15 @@ both bank steps (255 to 256, 511 to 512) are crossed. The counters' wrap at
 1,024 and the read and write order around the bank steps are checked by a
 unit testbench of the output stage of our own, which runs several thousand
 samples against a queue model.
+
+Sign-off
+~~~~~~~~
+
+The release has its own sign-off configuration, ``cwd_rx_160``, with the
+grade's locked limits. Its ``[frozen]`` table starts from 2.0's final DEF
+and keeps ports, pins, pin order and outline, and its goal is ``power_mw``
+at most 30.0 at 160 MHz: 2.0's energy per cycle at 160 MHz, 29.29 mW, with
+2.5% for the repair of the faster clock. The routed layout draws 28.89 mW.
+The block testbench of our own in ``tests/top`` is named as an extra bench,
+which the sign-off counts for coverage and mutants except at a release
+(:doc:`verification`, Mutants of 3.0).
