@@ -168,8 +168,10 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-checks ci-steps
 	@echo "ci: 9 passed, 0 failed"
 
+# The sign-off is called here and not through ci-function-3, whose copy of
+# the sources would race with that of the steps beside it.
 ci-checks:
-	$(MAKE) --no-print-directory ci-function-3
+	signoff run signoff/cwd_rx_160.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_3
 
 ci-steps:
 	$(MAKE) --no-print-directory -j4 r3-gate-bad
