@@ -173,13 +173,15 @@ ci:
 ci-checks:
 	signoff run signoff/cwd_rx_160.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_3
 
+# The steps run with their own job count: with the two parallel jobs of ci
+# the flow's stages would start side by side.
 ci-steps:
 	$(MAKE) --no-print-directory -j4 r3-gate-bad
-	$(MAKE) --no-print-directory r3-bench
-	$(MAKE) --no-print-directory output-bench
-	$(MAKE) --no-print-directory bench-runs-bad
-	$(MAKE) --no-print-directory r3-xcheck
-	$(MAKE) --no-print-directory ci-flow-3
+	$(MAKE) --no-print-directory -j1 r3-bench
+	$(MAKE) --no-print-directory -j1 output-bench
+	$(MAKE) --no-print-directory -j1 bench-runs-bad
+	$(MAKE) --no-print-directory -j1 r3-xcheck
+	$(MAKE) --no-print-directory -j1 ci-flow-3
 
 # The earlier releases: the function checks, enable mutants, bench, output
 # stage testbench, four-state check and flow through placement of 2.0, the
