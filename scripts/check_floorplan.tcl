@@ -235,15 +235,16 @@ proc clock_port {net} {
     }
     return ""
 }
-# Loads that a net reaches through buffers and inverters, each with its
-# count of inversions; ports as "port NAME"
+# Loads that a net reaches through buffers, delay cells and inverters, each
+# with its count of inversions; ports as "port NAME". Hold repair may put a
+# delay cell between two flops of a chain.
 proc reached {net {inversions 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             lappend found {*}[reached [[$inst findITerm X] getNet] $inversions]
         } elseif {[string match sg13g2_inv_* $master]} {
             lappend found {*}[reached [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
