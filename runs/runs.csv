@@ -46,3 +46,5 @@ speed-2d,route 3.0,0.112,0.0,0.116,0,0,,63.4,MAC stage taken out (77e9ea5); part
 ci-function-3,function checks 3.0,,,,,,,,sign-off lock design bench coverage mutants on 3.0 sources: bench 91 s; coverage 99.6/98.2; mutants 25 of 30 (bar 26) and 19 of 20 in control
 mut3,mutants 3.0 with extra bench,,,,,,,,bench coverage and mutants with tests/top as an extra bench: 26 of 30 caught; at a release the design's own bench alone binds (25 of 30)
 signoff-9,sign-off 3.0,0.112,0.0,0.116,0,0,736432,63.4,make signoff --record from a clean checkout of 76dfbc6 in 64 minutes; 1.0 to 2.0 DEFs equal to the released ones; cwd_rx_160 SIGNOFF FAIL on mutants alone (25 of 30; no extra bench yet); 28.888 mW; own checks and scan simulation pass
+signoff-10,sign-off 3.0,0.112,0.0,0.116,0,0,736432,63.4,make signoff --record from a clean checkout of b12d4de in 64 minutes; 1.0 to 2.0 DEFs equal to the released ones; cwd_rx_160 SIGNOFF PASS (30 passed) with the frozen table and goals (28.888 mW); mutants 26 of 30 with the extra bench (25 of 30 by the design's bench alone); same final DEF and figures as signoff-9; own checks and scan simulation pass
+ci-9,CI 3.0,,,,,,,,make ci through .ci/run on a clean clone of d734845 with an empty HOME: 9 passed 0 failed in 933 s (15.5 minutes) while the end of signoff-10 and release-5 ran beside it; two earlier tries stopped on a race of the parallel steps over the copied sources and on the flow's stages starting side by side, and one on the floorplan check's chain trace (each fixed in its own commit)
