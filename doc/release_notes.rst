@@ -1,6 +1,129 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is the 160 MHz speed grade of the block: a new layout that
+closes the core clock at 6.25 ns at the slow corner and replaces 2.0 at
+the top with the same die, signal pins and pin order. Its output buffer
+holds 512 samples in two banks, and REVISION reads 0x0300
+(:doc:`specification`, Release 3.0). It is the layout of commit b12d4de.
+``make signoff`` rebuilt 1.0, 1.1, 1.2 and 2.0 from a clean checkout of
+that commit, found each equal to its released final DEF, and built 3.0
+from its RTL. The sign-off command ended in SIGNOFF PASS on 3.0 (run
+signoff-10), with the frozen table and every goal, and our own checks
+passed on the same build. A run with ``--release`` on that build failed
+on the mutant check alone (run release-5), because a release counts only
+the design's own testbench, which catches 25 of 30 mutants against the bar
+of 26 (:doc:`verification`, Mutants of 3.0). **Release 3.0 is therefore
+signed off by the sign-off's record run but did not pass its release
+run.**
+
+What changed
+~~~~~~~~~~~~
+
+- Constraints: ``constraints/cwd_rx_160_func.sdc``, the core clock at
+  6.25 ns with 0.1875 ns of setup uncertainty and the same outside delays
+  in ns. Synthesis and every repair of the layout target it. The shift mode
+  is 2.0's.
+- Output buffer: two RM_IHPSG13_1P_256x48_c2_bm_bist banks behind the
+  existing wrapper, 512 samples (6.55 ms at 160 MHz). Each bank's read data
+  is registered at its pins behind a gate of its own, and the bank select
+  comes after those registers. The counters are 10 bits, LEVEL reads
+  ``[9:0]`` (0 to 512), and the read still reaches the output three cycles
+  after it is issued. The two banks face each other across an 80 um
+  channel on the east side.
+- Gates: every gate of 2.0 stays at its own load rate, and two more clock
+  the banks' read registers (110 in all). Beside each gated group a check
+  compares its next value with its present value while the gate is closed,
+  in place of 2.0's assertions, which repeated the enables.
+- The half-band MACs are 2.0's. The MAC stage of the plan was built and
+  taken out again, because synthesis for 6.25 ns closed the multiply
+  without it and it cost about 0.6 mW (``runs/speed-2.rst``).
+- The lanes' table lookup is written as continuous assignments and a table,
+  with the same netlist, so the bench runs about twice as fast in
+  Verilator. The bench's declared time is 95 s, from the sign-off's
+  measurements (89 and 91 s).
+- 5,646 registers (2.0: 5,336), 54 spare clusters.
+- The testbench is 2.0's with ``release3/tb.patch``: REVISION 0x0300, a
+  capacity of 512 in the overflow, marker-drop, level and dropped checks,
+  and the two cases that follow the depth from ``tests/cases/release3``.
+  Every run goes at 6.25 ns.
+- CI runs on 3.0. 2.0's function checks, mutants, bench and flow moved to
+  ``make releases-check``.
+
+What the top takes over
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Liberty at 6.25 ns (``views/3.0/cwd_rx_*.lib``): the core clock's latency
+  at the slow corner is 1.317 to 1.503 ns (mean 1.414 ns), against 1.417
+  to 1.596 ns in 2.0.
+- The LEF against 2.0's: size, signal pins and obstructions equal, every
+  supply shape kept, one TopMetal1 shape added to each of VDD and VSS in
+  the channel east of the second bank, new antenna figures
+  (:doc:`integration`, Release 3.0).
+- The output buffer's depth of 512 samples and LEVEL ``[9:0]``.
+- REVISION 0x0300.
+- The block's power at 160 MHz: 28.89 mW on the workload, 4.78 mW with the
+  enable low.
+- New scan chains (``views/3.0/cwd_rx_scan.txt``), 787 flops on each core
+  chain.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 3.0
+     - Run
+   * - core clock 160 MHz at the slow corner, with OCV and 3% uncertainty
+     - +0.112 ns worst setup slack in func at 6.25 ns
+     - signoff-10
+   * - hold at the fast corner, 50 ps uncertainty
+     - +0.116 ns in func, +0.120 ns in shift
+     - signoff-10
+   * - scan shift 25 MHz
+     - +4.212 ns worst setup slack at the slow corner
+     - signoff-10
+   * - workload power at most 30.0 mW at 160 MHz (the release's goal)
+     - 28.89 mW
+     - signoff-10
+   * - ports, pins, pin order and outline of 2.0
+     - equal (sign-off ``frozen``)
+     - signoff-10
+   * - throughput, 2,048 enabled cycles per sample
+     - 2,048
+     - signoff-10
+   * - static IR drop at most 3%
+     - 0.049%
+     - signoff-10
+   * - DRC and LVS with the kit's decks
+     - 0 markers, LVS clean
+     - signoff-10
+   * - coverage 90% of lines and branches
+     - 99.6% and 98.2%
+     - signoff-10
+   * - mutants, 26 of 30 and 14 of 20 in control
+     - 25 of 30 with the design's testbench, 26 of 30 with the extra
+       bench of our own; 19 of 20 in control
+     - signoff-10, mut3
+   * - insertion delay at most 1.65 ns (our own bound)
+     - 1.503 ns at the slow corner
+     - signoff-10
+
+Views
+~~~~~
+
+The views of 3.0 are committed in ``views/3.0/``, and the rest are rebuilt
+from the sources by ``make r3-handoff`` (sizes and SHA-256 in
+``views/3.0/MANIFEST.txt``). Releases 1.0, 1.1, 1.2 and 2.0 still rebuild to
+their released final DEFs (``make base-check``, ``make eco1-check``,
+``make eco2-check``, ``make r2-layout-check``), and ``make signoff-2.0``
+keeps 2.0's pending power row.
+
 Release 2.0
 -----------
 
