@@ -49,3 +49,4 @@ signoff-9,sign-off 3.0,0.112,0.0,0.116,0,0,736432,63.4,make signoff --record fro
 signoff-10,sign-off 3.0,0.112,0.0,0.116,0,0,736432,63.4,make signoff --record from a clean checkout of b12d4de in 64 minutes; 1.0 to 2.0 DEFs equal to the released ones; cwd_rx_160 SIGNOFF PASS (30 passed) with the frozen table and goals (28.888 mW); mutants 26 of 30 with the extra bench (25 of 30 by the design's bench alone); same final DEF and figures as signoff-9; own checks and scan simulation pass
 ci-9,CI 3.0,,,,,,,,make ci through .ci/run on a clean clone of d734845 with an empty HOME: 9 passed 0 failed in 933 s (15.5 minutes) while the end of signoff-10 and release-5 ran beside it; two earlier tries stopped on a race of the parallel steps over the copied sources and on the flow's stages starting side by side, and one on the floorplan check's chain trace (each fixed in its own commit)
 release-5,release 3.0,0.112,0.0,0.116,0,0,736432,63.4,signoff --release on the build of signoff-10 (clean clone of b12d4de) in 31 minutes; SIGNOFF FAIL on mutants alone (25 of 30 by the design's bench; the extra bench does not count at a release); record check 16 of 16 passed
+releases-2,earlier releases,,,,,,,,make releases-check on a clean clone of d734845: 2.0's function checks enable mutants bench output stage testbench four-state check and flow through placement and the checks of 1.0 1.1 and 1.2 all pass (14 passed 0 failed) in 49 minutes beside release-5
