@@ -30,11 +30,11 @@ R3_RTL_DIR ?= release3/rtl
 R3_RTL := $(sort $(wildcard $(R3_RTL_DIR)/*.sv))
 R3_OUTPUT_BANKS ?= $(if $(filter release2/rtl,$(R3_RTL_DIR)),1,2)
 
-# The bench of 3.0 is that of 2.0 with release3/tb.patch, once that patch
-# exists, and reads the case files of tests/cases/release3 beside the
-# others of tests/cases.
+# The bench of 3.0 is that of 2.0 with release3/tb.patch, and 3.0.1 adds
+# the run of release3/tb2.patch. It reads the case files of
+# tests/cases/release3 beside the others of tests/cases.
 comma := ,
-R3_TB_PATCHES := eco/tb.patch eco/tb2.patch release2/tb.patch $(wildcard release3/tb.patch)
+R3_TB_PATCHES := eco/tb.patch eco/tb2.patch release2/tb.patch $(wildcard release3/tb.patch release3/tb2.patch)
 R3_BENCH_DATA := "tests/cases"
 
 # Inputs of the stages that differ from 1.0, as for 2.0
@@ -377,4 +377,21 @@ signoff:
 	$(MAKE) --no-print-directory r3-scan-sim
 	$(MAKE) --no-print-directory r3-power-frozen
 	$(MAKE) --no-print-directory r3-grid-current-activity
+	$(MAKE) --no-print-directory r3-ready-arrival
+	$(MAKE) --no-print-directory r3-layout-check
 	@tail -1 $(R3_DIR)/signoff.log | grep -q "SIGNOFF PASS"
+
+# Release 3.0.1 changes no silicon, so the rebuilt final DEF must equal the
+# one that release 3.0 handed off.
+.PHONY: r3-layout-check r3-layout-check-bad
+r3-layout-check: r3-final
+	sha256sum -c release3/layout.sha256
+
+# That check has to fail on another layout's final DEF, here 2.0's.
+r3-layout-check-bad:
+	@test -f $(R3_START_DEF) || { echo "FAIL: $(R3_START_DEF) is missing, make r2-final first"; exit 1; }
+	@mkdir -p $(R3_DIR)/bad
+	@sed 's|  .*$$|  $(R3_START_DEF)|' release3/layout.sha256 > $(R3_DIR)/bad/layout.sha256
+	@if sha256sum --quiet -c $(R3_DIR)/bad/layout.sha256 2>/dev/null; then \
+		echo "r3-layout-check passed a layout that is not release 3.0"; exit 1; fi
+	@echo "r3-layout-check fails on $(R3_START_DEF), as it must"

@@ -120,3 +120,34 @@ r3-extra-bench-bad:
 			echo "$$test: fails on extra_$$test.patch, but not at its own check"; failed=1; \
 		else echo "$$test: fails on extra_$$test.patch, as it must"; fi; \
 	done; exit $$failed
+
+# Mutants of the run waiting (release 3.0.1)
+# Each patch breaks a copy of the 3.0 RTL, and the run waiting must then fail
+# at its own check: a coefficient write that a core reset does not cancel,
+# a marker lost behind a pending response, and a read stage that holds the
+# last sample. Verilator runs them, as for r3-extra-bench-bad.
+R3_WAITING_DIR := $(R3_DIR)/waiting_bad
+R3_WAITING_MUTANTS := extra_coef_reset extra_marker_response gate_output_read_dropped
+R3_WAITING_SAYS_extra_coef_reset := the waiting write was not cancelled
+R3_WAITING_SAYS_extra_marker_response := markers in the drain
+R3_WAITING_SAYS_gate_output_read_dropped := LEVEL reads
+R3_WAITING_TARGETS := $(addprefix r3-waiting-bad-,$(R3_WAITING_MUTANTS))
+
+.PHONY: r3-waiting-bad $(R3_WAITING_TARGETS)
+r3-waiting-bad: $(R3_WAITING_TARGETS)
+	@echo "r3-waiting-bad: $(words $(R3_WAITING_TARGETS)) mutants, each caught by the run waiting"
+
+$(R3_WAITING_TARGETS): r3-waiting-bad-%: r3-src
+	@rm -rf $(R3_WAITING_DIR)/$*
+	@mkdir -p $(R3_WAITING_DIR)/$*/release3/rtl
+	@cp $(R3_RTL) $(R3_WAITING_DIR)/$*/release3/rtl/
+	@patch -d $(R3_WAITING_DIR)/$* -p1 -s --no-backup-if-mismatch < $(R3_GATE_CASES)/$*.patch
+	@verilator $(VERILATOR_FLAGS) -Mdir $(R3_WAITING_DIR)/$*/obj $(KIT_MODELS) \
+		$$(ls $(R3_WAITING_DIR)/$*/release3/rtl/*.sv | sort) $(R3_SRC)/tb/cwd_rx_tb.sv \
+		> $(R3_WAITING_DIR)/$*/build.log 2>&1 || { tail -20 $(R3_WAITING_DIR)/$*/build.log; exit 1; }
+	@if $(call r3_extra_verdict,$(R3_WAITING_DIR)/$*/obj/Vcwd_rx_tb +test=waiting +seed=12 \
+		+verilator+seed+1 +verilator+error+limit+1000000 +period_ns=$(R3_PERIOD),$(R3_WAITING_DIR)/$*/run.log); then \
+		echo "waiting: passed on $*.patch, the mutant survives"; exit 1; \
+	elif ! grep -q "$(R3_WAITING_SAYS_$*)" $(R3_WAITING_DIR)/$*/run.log; then \
+		echo "waiting: fails on $*.patch, but not at its own check ($(R3_WAITING_SAYS_$*))"; exit 1; fi
+	@echo "waiting: fails on $*.patch with \"$$(grep -m1 -o '$(R3_WAITING_SAYS_$*).*' $(R3_WAITING_DIR)/$*/run.log)\""
