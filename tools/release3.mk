@@ -17,9 +17,9 @@ R3_DESIGN := design.json
 R3_TB := $(sort $(wildcard tb/*.sv))
 R3_FUNC_SDC := constraints/cwd_rx_160_func.sdc
 R3_PERIOD := 6.25
-# The bench's time as the sign-off measured it on the 3.0 sources (89 and
-# 91 s in two runs of its bench check), rounded up; the three runs that fill
-# 512 samples take most of it.
+# The bench's time as the sign-off measured it: 89 and 91 s for the eleven
+# runs of 3.0, and 92 s for the twelve of 3.0.1 (run waiting-1), rounded
+# up. The three runs that fill 512 samples take 81 s of it.
 R3_BENCH_SECONDS := 95
 
 # Sources
