@@ -162,7 +162,7 @@ ci-flow-2: r2-synth r2-place r2-timing r2-check-floorplan r2-check-floorplan-bad
 # time, run beside the other steps, which run one after another. The
 # sources are copied first, so that the two never write them at once. Each
 # step stops make when it fails, so the last line is reached only when all
-# nine have passed. Release 2.0 and the frozen releases 1.0, 1.1 and 1.2
+# ten have passed. Release 2.0 and the frozen releases 1.0, 1.1 and 1.2
 # are checked by make releases-check at each release.
 .PHONY: ci ci-checks ci-steps
 ci:
@@ -170,7 +170,7 @@ ci:
 	$(MAKE) --no-print-directory model3-check
 	$(MAKE) --no-print-directory r3-src
 	$(MAKE) --no-print-directory -j2 ci-checks ci-steps
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # The sign-off is called here and not through ci-function-3, whose copy of
 # the sources would race with that of the steps beside it.
@@ -181,6 +181,7 @@ ci-checks:
 # the flow's stages would start side by side.
 ci-steps:
 	$(MAKE) --no-print-directory -j4 r3-gate-bad
+	$(MAKE) --no-print-directory -j3 r3-waiting-bad
 	$(MAKE) --no-print-directory -j1 r3-bench
 	$(MAKE) --no-print-directory -j1 output-bench
 	$(MAKE) --no-print-directory -j1 bench-runs-bad
