@@ -714,7 +714,9 @@ one.
        The 0.3 ns spread allowance alone would eat it.
      - Those registers may not arrive earlier than 0.09 ns before the mean,
        and the class must keep 0.1 ns after placement.
-     - timing from ``out_ready`` at placement and sign-off; our clock report
+     - timing from ``out_ready`` at placement and sign-off; our clock
+       report; our arrival check at the ``out_ready`` registers
+       (``make r3-ready-arrival``, from release 3.0.1)
    * - R7-5
      - medium
      - The 1.85 ns insertion bound left out the top's own wire from its split
@@ -853,3 +855,34 @@ Every other 256 in the bench is not the buffer's: the cosine table and the
 coefficient bank (256 entries), the lane tables, a bit offset in
 ``workload``, a cycle count in ``revision`` and the LEVEL reads of 0, which
 hold at any depth.
+
+Release 3.0.1 adds ``release3/tb2.patch``, applied after the four earlier
+patches. It adds the run ``waiting`` and nothing else, so no check of an
+existing run changes (line numbers in the bench after the patch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hunk
+     - Lines
+     - Change
+     - Reason
+   * - 1
+     - ``design.json``
+     - the run ``+test=waiting +seed=12``, the twelfth
+     - the new run
+   * - 2
+     - 1969 to 2358
+     - the run's tasks, ahead of the watchdog: the drain with a response
+       pending at each load, the drain with the uplink ready, the aligned
+       core reset, the read latency scan and the reset sweep over a
+       waiting coefficient write
+     - the new run
+   * - 3
+     - 2369
+     - watchdog: ``waiting`` 400,000 cycles
+     - the run takes about 101,000
+   * - 4
+     - 2417
+     - ``waiting`` in the test selection
+     - the new run

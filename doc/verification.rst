@@ -557,8 +557,9 @@ testbench's checks at the ports cannot see them:
      - ``read_valid``, the queue tail and ``queued_count``
      - the last word of a burst waits in the read stage until the next
        read, so each sample leaves about one sample period late, with its
-       value, order and LEVEL unchanged. The locked bench does not measure
-       that latency.
+       value and order unchanged. The 3.0 bench does not measure that
+       latency. From 3.0.1 the run ``waiting`` sees the last sample held
+       when no other follows (Release 3.0.1 below).
 
 The fourth mutant that 2.0 caught only by assertion, a dropped DROPPED-read
 term, now fails ``dropped`` at the ports, because the count reads nonzero
@@ -636,3 +637,80 @@ and checks every coefficient afterwards. Each fails on its mutant
 (``make r3-extra-bench-bad``). With it the check catches 26 of 30 (run
 mut3). At a release only the design's own testbench counts, and there the
 check stays at 25 of 30, so a release run fails it.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 is the layout of 3.0 with one more bench run, ``waiting``,
+added by ``release3/tb2.patch`` (hunks in :doc:`design_review`). It makes
+three cases that no earlier run makes, each from the interface's text:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - How the run makes it
+     - Check
+   * - a read response pending and an unsent marker at one load of the
+       output register
+     - The uplink stalls through the ``config`` case, so the marked samples
+       queue up. Each drain step sends a coefficient read, waits until its
+       response is pending and gives ``out_ready`` for two single cycles.
+     - The second word of every step is the pending response. All five
+       markers of the case leave, four of them one load after a response
+       that beat them, and the scoreboard finds each before its sample.
+   * - the buffer with the uplink ready and no sample arriving
+     - After the drain, ``out_ready`` stays high for a frame with the
+       enable low.
+     - No word waits on the output, LEVEL reads 0 and every sample of the
+       case has left.
+   * - a coefficient write waiting for the bank at a core reset
+     - With the core reset released at a whole number of common periods of
+       the two clocks, every run from it meets the engine at the same
+       point. Coefficient reads in every fabric slot around the first frame
+       boundary, in four passes, find the slot in which a command waits
+       longest (7 cycles). A write then ends in that slot, with a read of
+       DC_CFG behind it, and the core reset takes effect 3 to 23 edges
+       after the edge before its last word, one sweep step per edge.
+     - While the write can still be waiting (up to 3 edges past the
+       measured wait, after the decode at the fifth edge) the word reads
+       its old value. Once the read behind it has been answered, the word
+       reads the new value, and in between either. Every coefficient reads
+       its loaded value afterwards.
+
+The run takes about 101,000 core cycles, 3.7 s in Verilator.
+``make r3-waiting-bad`` applies three broken copies of the RTL, and the
+run fails at its own check on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch (``tests/cases/release3``)
+     - Fault
+     - Message of the run
+   * - ``extra_coef_reset.patch``
+     - ``command_pending`` of the coefficient port never reset
+     - the waiting write was not cancelled (reset 6 edges after the last
+       word)
+   * - ``extra_marker_response.patch``
+     - the control draw sends a marker ahead of a waiting response
+     - 1 marker in the drain, 5 expected (the scoreboard also misses the
+       marker before sample 4)
+   * - ``gate_output_read_dropped.patch``
+     - the output read gate without its read-valid term
+     - LEVEL reads 1 with the uplink ready and the enable low for a frame
+
+With the run in place, the sign-off's mutant check on the 3.0.1 sources
+(run waiting-1) catches 26 of the 30 mutants of its draw with the design's
+testbench alone, which is what a release counts, and 20 of 20 in control.
+The RTL is 3.0's, so the draw is the same. The four survivors are the three
+argued equivalent in Mutants of 3.0 above and the DROPPED saturation,
+which needs 65,536 drops (134 million cycles) and is caught by the output
+stage's testbench. The block testbench of our own in ``tests/top`` stays
+as an extra bench.
+
+The bench's twelve runs took 92 s in the sign-off's bench check (run
+waiting-1), of which ``waiting`` takes 1.7 s and the three runs that fill
+512 samples 81 s (``dropped`` 42 s, ``overflow`` 21 s, ``marker_drop``
+18 s). The design file declares 95 s. The sign-off's guidance of 40 s is
+not met, and the locked runs that fill the buffer are what exceed it.
