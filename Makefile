@@ -4,7 +4,7 @@
 
 .DEFAULT_GOAL := help
 include $(sort $(wildcard tools/*.mk))
-include mk/power.mk mk/release2.mk mk/model3.mk
+include mk/power.mk mk/release2.mk mk/model3.mk mk/formal.mk
 
 .PHONY: help
 help:
@@ -75,6 +75,7 @@ help:
 	@echo "make r3-bench | r3-bench-verilator | r3-xcheck   the 3.0 testbench runs at 6.25 ns and four-state check"
 	@echo "make r3-gate-bad      the enable mutants of 3.0, each caught by a run"
 	@echo "make r3-waiting-bad   three mutants of 3.0, each caught by the run waiting of 3.0.1"
+	@echo "make formal-hb-result | formal-hb-result-bad   proof that a stage-5 half-band result is never held without the gate's result-valid term"
 	@echo "make r3-extra-bench | r3-extra-bench-verilator | r3-extra-bench-bad   our block testbench of 3.0"
 	@echo "make r3-ready-arrival | r3-ready-arrival-bad   clock arrival at the out_ready registers of the routed 3.0 layout"
 	@echo "make r3-layout-check | r3-layout-check-bad   the rebuilt 3.0 final DEF against release3/layout.sha256"
@@ -162,7 +163,7 @@ ci-flow-2: r2-synth r2-place r2-timing r2-check-floorplan r2-check-floorplan-bad
 # time, run beside the other steps, which run one after another. The
 # sources are copied first, so that the two never write them at once. Each
 # step stops make when it fails, so the last line is reached only when all
-# ten have passed. Release 2.0 and the frozen releases 1.0, 1.1 and 1.2
+# eleven have passed. Release 2.0 and the frozen releases 1.0, 1.1 and 1.2
 # are checked by make releases-check at each release.
 .PHONY: ci ci-checks ci-steps
 ci:
@@ -170,7 +171,7 @@ ci:
 	$(MAKE) --no-print-directory model3-check
 	$(MAKE) --no-print-directory r3-src
 	$(MAKE) --no-print-directory -j2 ci-checks ci-steps
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 # The sign-off is called here and not through ci-function-3, whose copy of
 # the sources would race with that of the steps beside it.
@@ -182,6 +183,7 @@ ci-checks:
 ci-steps:
 	$(MAKE) --no-print-directory -j4 r3-gate-bad
 	$(MAKE) --no-print-directory -j3 r3-waiting-bad
+	$(MAKE) --no-print-directory -j1 formal-hb-result formal-hb-result-bad
 	$(MAKE) --no-print-directory -j1 r3-bench
 	$(MAKE) --no-print-directory -j1 output-bench
 	$(MAKE) --no-print-directory -j1 bench-runs-bad

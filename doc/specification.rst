@@ -1578,3 +1578,32 @@ at most 30.0 at 160 MHz: 2.0's energy per cycle at 160 MHz, 29.29 mW, with
 The block testbench of our own in ``tests/top`` is named as an extra bench,
 which the sign-off counts for coverage and mutants except at a release
 (:doc:`verification`, Mutants of 3.0).
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 is the layout of 3.0 with the testbench that its release
+run needs. The RTL, the layout settings, the constraints and the flow
+scripts of 3.0 stay byte for byte, REVISION still reads 0x0300, and
+``make signoff`` checks the rebuilt final DEF against the SHA-256 in
+``release3/layout.sha256``, so the views of ``views/3.0`` stand.
+
+At a release the sign-off counts only the design's own testbench, and on
+3.0 that testbench left two real faults without a run: a coefficient write
+that a core reset leaves pending, and a marker lost when it meets a
+pending read response at one load of the output register. A twelfth run,
+``waiting`` (``release3/tb2.patch``), makes both cases from the
+interface's rules, and one more: the drain of the buffer with the uplink
+ready, where every sample must leave. The read stage's gate without its
+read-valid term fails there, because the last sample of a burst stays in
+the read stage. The interface lets samples wait only while the uplink is
+busy, and a read reaches the output register three cycles after it is
+issued, so the run allows a frame (:doc:`verification`, Release 3.0.1).
+
+Two checks of our own are added on 3.0's routed layout. ``make
+r3-ready-arrival`` compares the clock arrival of the registers that capture
+``out_ready`` with the mean arrival, for the 0.09 ns lead of the clock
+tree plan above. ``make formal-hb-result`` proves that without the
+half-band control gate's result-valid term a stage-5 result is still never
+held, because the gate is always open for another reason when one is
+valid (``tests/formal/README.rst``).

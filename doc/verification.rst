@@ -551,8 +551,9 @@ testbench's checks at the ports cannot see them:
      - the control chain's valid bits
      - a result of stages 1 to 4 stays valid until the gate opens again,
        and the next stage takes the same value then, well within its 128
-       cycles. A result of stage 5 did not stay valid in the run, and we did
-       not prove that none can.
+       cycles. A result of stage 5 is never held: ``make formal-hb-result``
+       proves by k-induction, on the RTL with this patch, that the gate is
+       open whenever one is valid (``tests/formal/README.rst``).
    * - read-valid term of the output read gate dropped
      - ``read_valid``, the queue tail and ``queued_count``
      - the last word of a burst waits in the read stage until the next
