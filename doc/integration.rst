@@ -8,6 +8,13 @@ floorplan are in :doc:`specification`. The figures come from the final
 layout of release 1.0 unless they are marked as release 1.1 or 1.2 (see
 :doc:`release_notes`).
 
+Release 3.0.1
+-------------
+
+Release 3.0.1 changes only the block's testbench, so the top takes 3.0's
+views unchanged: the final DEF rebuilds byte for byte, and ``views/3.0``
+with its manifest stands. Everything below for 3.0 holds for 3.0.1.
+
 Release 3.0
 -----------
 
