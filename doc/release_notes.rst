@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 3.0.1
+-------------
+
+Release 3.0.1 is release 3.0's layout, the layout of commit b12d4de, with
+the testbench of commit a55b947. Nothing changes for the top: the GDS,
+LEF, Liberty, netlist, SPEF and SDC are those of ``views/3.0`` and its
+manifest, and REVISION still reads 0x0300. ``make signoff`` on a clean
+checkout of a55b947 rebuilt the final DEF equal to 3.0's
+(``release3/layout.sha256``), and the sign-off command ended in SIGNOFF
+PASS (run signoff-11). **The run with** ``--release`` **on that build
+ended in SIGNOFF PASS** (run release-6), which 3.0 did not reach.
+
+What changed
+~~~~~~~~~~~~
+
+- The testbench has a twelfth run, ``waiting`` (``release3/tb2.patch``),
+  which adds the run and nothing else. It makes a read response and a
+  marker meet at one load of the output register, a coefficient write
+  waiting for the bank at a core reset, and the drain of the output
+  buffer with the uplink ready (:doc:`verification`, Release 3.0.1).
+- With that run the design's own testbench catches 26 of the 30 mutants
+  of the sign-off's draw and 20 of 20 in control, so a release run no
+  longer depends on our block testbench.
+- Our own checks on the layout add the clock arrival at the 65 registers
+  that capture ``out_ready`` (worst lead 0.010 ns before the mean against
+  0.09 ns) and the check of the final DEF against 3.0's SHA-256.
+- A formal proof shows that the half-band control gate, without its
+  result-valid term, never holds a stage-5 result
+  (``make formal-hb-result``).
+- The bench's twelve runs take 92 s in a quiet bench check, declared 95 s.
+
+Targets
+~~~~~~~
+
+The layout and every figure of 3.0 stand (runs signoff-10 and
+signoff-11 agree figure for figure). What 3.0.1 adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 3.0.1
+     - Run
+   * - release run of the sign-off
+     - SIGNOFF PASS, 31 passed
+     - release-6
+   * - mutants, 26 of 30 and 14 of 20 in control, design's testbench alone
+     - 26 of 30, 20 of 20
+     - signoff-11, release-6
+   * - final DEF equal to 3.0's
+     - equal (SHA-256 106c22a0)
+     - signoff-11
+   * - ``out_ready`` registers at most 0.09 ns before the mean
+     - 0.010 ns slow, 0.015 ns fast (our own check)
+     - signoff-11
+
 Release 3.0
 -----------
 

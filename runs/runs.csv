@@ -53,3 +53,4 @@ releases-2,earlier releases,,,,,,,,make releases-check on a clean clone of d7348
 waiting-1,release 3.0.1 checks,,,,,,,,sources of 0b45ed0 with the run waiting on the routed 3.0 layout: signoff --only mutants 26 of 30 and 20 of 20 by the design's bench alone in 902 s; --only bench 12 runs in 92 s; r3-waiting-bad 3 of 3 mutants caught; r3-ready-arrival worst lead 0.010 ns slow and 0.015 ns fast against 0.09 ns
 signoff-11,sign-off 3.0.1,0.112,0.0,0.116,0,0,736432,63.4,make signoff --record from a clean checkout of a55b947 in 57 minutes; 1.0 to 2.0 DEFs equal to the released ones and 3.0's final DEF equal to release3/layout.sha256; cwd_rx_160 SIGNOFF PASS (30 passed); mutants 26 of 30 and 20 of 20 by the design's bench alone; bench 110 s with other checks beside it; figures equal to signoff-10; own checks and scan simulation pass
 ci-10,CI 3.0.1,,,,,,,,make ci through .ci/run on a clean clone of 2c7beb3 with an empty HOME: 11 passed 0 failed in 862 s (14.4 minutes) beside the end of signoff-11 and the start of release-6
+release-6,release 3.0.1,0.112,0.0,0.116,0,0,736432,63.4,signoff --release on the build of signoff-11 (clean clone of a55b947 with 3.0's final DEF) in 26 minutes; SIGNOFF PASS (31 passed); mutants 26 of 30 and 20 of 20 by the design's bench alone; record check 16 of 16 passed
