@@ -54,3 +54,4 @@ waiting-1,release 3.0.1 checks,,,,,,,,sources of 0b45ed0 with the run waiting on
 signoff-11,sign-off 3.0.1,0.112,0.0,0.116,0,0,736432,63.4,make signoff --record from a clean checkout of a55b947 in 57 minutes; 1.0 to 2.0 DEFs equal to the released ones and 3.0's final DEF equal to release3/layout.sha256; cwd_rx_160 SIGNOFF PASS (30 passed); mutants 26 of 30 and 20 of 20 by the design's bench alone; bench 110 s with other checks beside it; figures equal to signoff-10; own checks and scan simulation pass
 ci-10,CI 3.0.1,,,,,,,,make ci through .ci/run on a clean clone of 2c7beb3 with an empty HOME: 11 passed 0 failed in 862 s (14.4 minutes) beside the end of signoff-11 and the start of release-6
 release-6,release 3.0.1,0.112,0.0,0.116,0,0,736432,63.4,signoff --release on the build of signoff-11 (clean clone of a55b947 with 3.0's final DEF) in 26 minutes; SIGNOFF PASS (31 passed); mutants 26 of 30 and 20 of 20 by the design's bench alone; record check 16 of 16 passed
+releases-3,earlier releases,,,,,,,,make releases-check on a clean clone of 7727112: 2.0's function checks enable mutants bench output stage testbench four-state check and flow through placement and the checks of 1.0 1.1 and 1.2 all pass (14 passed 0 failed) in 39 minutes beside release-6
