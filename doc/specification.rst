@@ -1449,8 +1449,6 @@ The tree is built as in 2.0. Two parts matter more at 6.25 ns:
   keep 0.194 ns in 2.0 with a spread of 0.090 ns, so they must not arrive
   earlier than 0.09 ns before the mean, and the ``out_ready`` class must keep
   0.1 ns after placement.
-- Port registers stay within 0.3 ns of the mean arrival, and the output port
-  registers stay on the free clock.
 
 The insertion delay bound comes from the port budgets. The block's port
 budgets count from its mean clock arrival, so the top balances its branches
@@ -1607,3 +1605,243 @@ tree plan above. ``make formal-hb-result`` proves that without the
 half-band control gate's result-valid term a stage-5 result is still never
 held, because the gate is always open for another reason when one is
 valid (``tests/formal/README.rst``).
+
+Release 3.1
+-----------
+
+Release 3.1 is area recovery: the 160 MHz grade of release 3.0, laid out
+again in a smaller outline. The RTL (``release3/rtl``), the constraints,
+the bench with its patches up to ``release3/tb2.patch``, the ports, the
+south edge of every pin and the pin order are 3.0's, so REVISION still reads
+0x0300 and every target of 3.0 holds: 6.25 ns at the slow corner with OCV
+and 3% uncertainty, hold at the fast corner, scan shift at 40 ns, the SRAM
+reads and port budgets, the port register spread within 300 ps, the
+insertion delay within 1.65 ns, the ``out_ready`` arrival (R7-4), static
+drop within 3% per rail, signals on Metal1 to Metal5 with the grid on
+Metal5 and TopMetal1 and nothing on TopMetal2, DRC and LVS without waiver,
+the clock slew check, the frozen-power and scan simulations, and workload
+power at most 30.0 mW. The die is a 2:1 rectangle of at most
+1,543,446 um2, 90% of 3.0's 1,714,940 um2. The layout settings are
+``release31/config.mk`` on top of 3.0's, and the sign-off configuration is
+``cwd_rx_160_compact``.
+
+Plan
+~~~~
+
+The plan below was written before the first placement, from 3.0's routed
+layout (run signoff-11, final DEF SHA-256 106c22a0) and from a floorplan of
+3.1 (``make r31-floorplan``), which places the macros, pins and grid but no
+standard cell.
+
+**Cells by class.** ``scripts/cell_classes.py`` sorts the standard cells
+of a DEF into the classes below by the names that the flow gives them and
+by cell type, and counts each resized cell of the synthesis netlist at its
+synthesized size with the difference in the repair class (``make
+r3-cell-classes``, ``make r31-cell-classes``). For 3.0 it gives, in um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Floorplan
+     - Placement
+     - Clock tree
+     - Final
+   * - scan flops and clock gates
+     - 362,049
+     - 361,991
+     - 362,103
+     - 362,074 (49.2%)
+   * - logic
+     - 305,632
+     - 303,054
+     - 301,735
+     - 302,078 (41.0%)
+   * - setup repair buffers and resizing
+     - 0
+     - 35,401
+     - 36,838
+     - 37,573 (5.1%)
+   * - hold buffers
+     - 0
+     - 87
+     - 3,032
+     - 5,958 (0.8%)
+   * - clock tree
+     - 0
+     - 0
+     - 21,971
+     - 21,971 (3.0%)
+   * - spare clusters
+     - 0
+     - 6,779
+     - 6,779
+     - 6,779 (0.9%)
+   * - standard cells
+     - 667,681
+     - 707,311
+     - 732,457
+     - 736,432
+
+The repair class is mostly ``repair_design``'s buffers at placement
+(20,702 um2 of slew buffers and 5,913 of fan-out buffers in 2,698 and 808
+cells): the kit's fan-out limit of 8 alone gave 492 of the 836 nets that it
+repaired, so those buffers follow the netlist, not the wire lengths.
+Setup repair adds 6,474 um2 of buffers at placement and about 2,000 more on
+the routed layout, and it sized 797 cells up and 2,675 down. The hold
+buffers are 615 delay cells of 8.7 um2, most of them at the SRAM inputs
+(hold margin 0.1 ns). The tree is 1,566 buffers, mostly sg13g2_buf_8 at
+the leaves. Of the 736,432 um2 the timing cannot give back the flops, the
+gates and the synthesized logic (664,152 um2, 90%). What may come back is at
+most the 72,000 um2 of the other classes, and realistically a part of the
+setup repair's upsizing and buffers on paths with margin, of the hold
+buffers where a placement change removes the cause, and of the leaf
+buffers' size.
+
+**1. Outline and core.** The die is 1,756.16 x 878.08 um, 1,542,049 um2,
+89.9% of 3.0's die and exactly 2:1. The core keeps 3.0's margins: 226 rows
+of 3,616 sites (0.48 x 3.78 um) from ( 10.08 11.34 ), a core of 1,735.68 x
+854.28 um, 1,482,757 um2, 89.7% of 3.0's core. One row less (3.78 um)
+would cost 5.6 um of height for nothing, and one row more breaks the area
+bar. Utilization, cells and macros over the core, derived from 3.0's areas
+by class (the macros are 311,527 um2, 21.0% of the new core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 3.0 (1,652,560 um2)
+     - 3.1 expected (1,482,757 um2)
+   * - floorplan (scan flops counted, synthesis buffers out)
+     - 59.3%
+     - 66.0% (measured by the floorplan of 3.1)
+   * - placement (repair buffers and spares)
+     - 61.7%
+     - 68.7%
+   * - after the clock tree
+     - 63.2%
+     - 70.4%
+   * - final (routed repair)
+     - 63.4%
+     - 70.7%, 70.0% if 10,000 um2 come back
+
+The standard cells alone fill about 65% of the rows outside the macros and
+their halos (1,131,000 um2), against 57% in 3.0, so the placement density
+goes from 0.60 to 0.70. The floorplan check takes 68% as its target, and
+the final layout check allows up to 73%.
+
+**2. Macros.** The data flow of 3.0 stays: the half-band engines between
+the state banks and below the coefficient bank, the lanes and adder trees
+west, the output stage east.
+
+- North row, flush with the north edge (y 746.84 to 865.62), in R0 with the
+  pins on the south face: state bank I at the west edge (x 10.08), the
+  coefficient bank (x 646.56) and state bank Q (x 923.36 to 1,519.84), with
+  40 um channels between them, as in 3.0. East of state bank Q 225.9 um of
+  rows stay free to the core's edge (311.8 in 3.0).
+- Output buffer: bank 0 in R0 with its pins south, one 40 um channel off the
+  east edge (x 1,109.28 to 1,705.76), its bottom 380 um above the core's
+  south edge (391.34); bank 1 directly below in MX with its pins north, its
+  top 80 um below bank 0 (192.56 to 311.34). The two pin rows face each
+  other across the 80 um channel, which holds the bank-side logic as in
+  3.0. The band below bank 1 is 181.2 um (201.2 in 3.0) and the rows
+  between bank 0 and the north row are 236.7 um (269.6). Both shrink by
+  about 10%, like the rows of the core, so the output stage, the command
+  logic and the DC canceller keep the density of the rest. In 3.0 the band
+  below bank 1 held its cells at 0.59 of its area; at 0.70 the same cells
+  need 170 um.
+- Keep-outs: a 10 um hard halo round each macro, clipped to the core, and
+  soft blockages (buffers only) in the two north channels and in the 40 um
+  channel east of each bank, as in 3.0.
+
+**3. Pins.** Every pin stays on Metal4 on the south edge in 3.0's order.
+The AFE list (32 bitstreams in channel pairs, ``afe_enable``, ``core_clk``)
+spreads from 20 um inside the core's west edge to the split at bank 0's west
+channel, x 30.08 to 1,109.28, a pitch of 31.7 um (34.3 in 3.0), so each
+lane stays above its own pair and the adder trees gather them without
+folding back; the lanes' width follows the pins, 1,079 um against 1,165.
+The uplink list and the remaining pins (88) stay under the output buffer
+from 1,109.28 to 1,725.76 at a pitch of 7.0 um, as in 3.0 (same width, the
+split moved 86 um west with the banks). The pin table of the integration
+notes gives every position (``doc/pin_table_3.1.rst``).
+
+**4. Grid.** TopMetal1 straps 4 um wide at 75.6 um, as in 3.0: 23 straps
+across the narrower core against 24. The block draws about 29 mW, so the
+power density rises by about 11% (29 mW over 1.48 mm2 instead of 1.65), and
+the current per strap by about 5% (one strap less carries the same current
+over 53 um less length). 3.0's static drop is 0.049% (sign-off, the
+sign-off's own power per cell at 1.2 V, fed at the supply pins on
+TopMetal1) and 0.160% (our grid script, the workload's own activity at the
+slow corner and 1.08 V, fed at the pins), against a limit of 3% per rail,
+so the pitch stays and 3.1 is expected under 0.06% and 0.2%. The Metal5
+straps over the SRAMs cross their Metal4 supply columns as before.
+
+**5. Clock tree.** 3.0's tree: the trunk buffer at the ``core_clk`` pin,
+clusters of at most 8 sinks, the SRAM clock pins four levels up behind
+their own buffers. The pin moves 86 um west with the split and the core is
+86 um narrower and 53 um lower, so the longest branch shortens; 3.0 has
+1.503 ns of insertion at the slow corner against the bound of 1.65 ns
+(0.05 (I + 2s) <= 0.094 ns with s <= 0.1 ns, Release 3.0, Clock tree), a
+skew of 0.185 ns and a port register spread of 0.097 ns, and 3.1 is
+expected at or below these. The ``out_ready`` capture registers must not
+arrive earlier than 0.09 ns before the mean (R7-4, ``make
+r31-ready-arrival``).
+
+**6. Routing.** The SRAMs block Metal1 to Metal4, so only Metal5
+(horizontal) crosses them. 3.0's global route used 23.4% of the derated
+capacity (Metal2 35.3%, Metal3 27.9%, Metal4 23.1%, Metal5 17.8%) with 2.53 m
+of global wire, and its tightest gcell was at 91% of what detailed routing
+can fill, just west of bank 1's south-west corner, where the band's nets
+turn into the bank channel. 3.1 has about 10% less capacity and about 5%
+less wire (the span of a net scales with the square root of the area), so
+usage rises by about 6% overall. By region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - 3.0 cell density
+     - 3.1 expected
+     - Expected global route
+   * - lanes, trees, CICs and NCO (west, below the north row)
+     - 0.57
+     - 0.65
+     - Metal2 about 40%, the rest under 32%
+   * - engines and canceller (between bank 0 and the north row)
+     - 0.61
+     - 0.69
+     - Metal2 about 42%; the north channels carry the SRAM pins' nets
+   * - 80 um channel between the banks
+     - 0.04 (with the banks)
+     - unchanged cells
+     - the two facing pin rows (address, data, bit mask, read data and
+       enables of each bank); Metal2 and Metal3 in the channel, as in 3.0
+   * - band below bank 1 (181 um)
+     - 0.59
+     - 0.66
+     - the worst spot: the west mouth of the bank channel, at 91% in 3.0,
+       expected near 100% of what detailed routing can fill
+   * - over the macros
+     - none
+     - none
+     - Metal5 alone, 18% in 3.0, about 20%
+
+No region is expected to overflow at global route. If the bank channel's
+west mouth does, the fix is a soft blockage at that mouth or a wider
+channel, not a larger die.
+
+**7. Power.** 3.0 draws 28.888 mW at 160 MHz (run signoff-11). The cells
+are the same. Signal wire is about 1.77 m in 3.0; with about 5% less wire,
+and wire capacitance a third to a half of the switched load, power falls by
+about 2%, to about 28.3 mW, against the goal of 30.0 mW. Denser placement
+may add repair buffers where routes detour; those would show in the class
+table before routing.
+
+**Attempts and recovery.** The outline is judged at placement and at global
+route, from the paths, the congestion map and the picture. An attempt
+changes the floorplan or the flow at a cause that those show. The area
+recovery candidates, each at a cause in the class table, are: setup repair's
+upsizing and buffers on paths with margin (``repair_timing
+-recover_power`` after the tree, with the setup margin kept), the hold
+buffers at the SRAM inputs (the macros' clock lead against their input
+hold), and the leaf buffers' size.

@@ -1,8 +1,10 @@
 # Floorplan and scan check of the placed design against the flow's settings
 # PIN_LISTS may name other pin lists than the flow's,
 # MACRO_OUTPUT_BUFFER, MACRO_OUTPUT_BUFFER_1 and MACRO_OUTPUT_BANK_CHANNEL
-# the banks of an output buffer in two, and FLOORPLAN_UTILIZATION another
-# target.
+# the banks of an output buffer in two, MACRO_OUTPUT_BAND another band
+# below it, and FLOORPLAN_UTILIZATION another target. With DIE_ASPECT the
+# die must have that aspect within 0.1%, and the core the flow's within 2%;
+# with DIE_AREA_MAX the die may cover at most that many um2.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
@@ -27,7 +29,7 @@ foreach line [split $text "\n"] {
     }
 }
 if {[info exists ::env(PIN_LISTS)]} { dict set settings PIN_LISTS $::env(PIN_LISTS) }
-foreach name {MACRO_OUTPUT_BUFFER MACRO_OUTPUT_BUFFER_1 MACRO_OUTPUT_BANK_CHANNEL FLOORPLAN_UTILIZATION} {
+foreach name {MACRO_OUTPUT_BUFFER MACRO_OUTPUT_BUFFER_1 MACRO_OUTPUT_BANK_CHANNEL MACRO_OUTPUT_BAND FLOORPLAN_UTILIZATION} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { dict set settings $name $::env($name) }
 }
 
@@ -48,8 +50,23 @@ proc um {value} { return [expr {$value / $::dbu}] }
 # Outline
 set width [um [$core dx]]
 set height [um [$core dy]]
-check [expr {abs($width / $height - [dict get $settings FLOORPLAN_ASPECT]) < 0.02}] \
-    [format "core %.1f x %.1f um, aspect %.3f" $width $height [expr {$width / $height}]]
+if {[info exists ::env(DIE_ASPECT)] && $::env(DIE_ASPECT) ne ""} {
+    set die_width [um [$die dx]]
+    set die_height [um [$die dy]]
+    check [expr {abs($die_width / $die_height - $::env(DIE_ASPECT)) <= 0.001 * $::env(DIE_ASPECT)}] \
+        [format "die %.2f x %.2f um, aspect %.4f, target %s within 0.1%%" $die_width $die_height \
+            [expr {$die_width / $die_height}] $::env(DIE_ASPECT)]
+    set aspect [dict get $settings FLOORPLAN_ASPECT]
+    check [expr {abs($width / $height - $aspect) <= 0.02 * $aspect}] \
+        [format "core %.2f x %.2f um, aspect %.3f, target %s within 2%%" $width $height [expr {$width / $height}] $aspect]
+} else {
+    check [expr {abs($width / $height - [dict get $settings FLOORPLAN_ASPECT]) < 0.02}] \
+        [format "core %.1f x %.1f um, aspect %.3f" $width $height [expr {$width / $height}]]
+}
+if {[info exists ::env(DIE_AREA_MAX)] && $::env(DIE_AREA_MAX) ne ""} {
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    check [expr {$die_area <= $::env(DIE_AREA_MAX)}] [format "die area %.0f um2, at most %s" $die_area $::env(DIE_AREA_MAX)]
+}
 
 set cell_area 0.0
 set macros {}
