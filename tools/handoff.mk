@@ -197,9 +197,11 @@ lef-antenna-bad: $(HANDOFF_DIR)/abstract.lef $(handoff_def)
 		echo "antenna script passed a VDD pin on Metal5"; exit 1; fi
 	@grep "^FAIL" $(VIEWS_BAD_DIR)/vdd_metal5.log
 
-# Pin table of the integration notes, from the final DEF
-handoff: doc/pin_table.rst
-doc/pin_table.rst: $(handoff_def) scripts/pin_table.tcl
+# Pin table of the integration notes, from the final DEF. A release whose
+# pins move names a table of its own.
+PIN_TABLE_DOC := doc/pin_table.rst
+handoff: $(PIN_TABLE_DOC)
+$(PIN_TABLE_DOC): $(handoff_def) scripts/pin_table.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@PIN_TABLE_LEFS="$(HANDOFF_LEFS)" FINAL_DEF=$(HANDOFF_FINAL_DEF) PIN_TABLE=$@ \
 		$(call run_handoff,pin_table,scripts/pin_table.tcl)

@@ -360,9 +360,10 @@ r3-worst-paths-cts: r3-cts
 # From a clean checkout: 1.0, 1.1, 1.2 and 2.0 rebuilt and checked against
 # their released DEFs, the outline reference of 3.0 checked against 2.0's
 # DEF, then 3.0 from its RTL to its views, its sign-off and our own checks
-# on it. A failing sign-off does not stop the checks that follow it.
-.PHONY: signoff
-signoff:
+# on it. A failing sign-off does not stop the checks that follow it. The
+# sign-off of the head release is make signoff (tools/release31.mk).
+.PHONY: signoff-3.0
+signoff-3.0:
 	$(MAKE) --no-print-directory base-check
 	$(MAKE) --no-print-directory eco1-check
 	$(MAKE) --no-print-directory eco2-check
