@@ -63,7 +63,17 @@ help:
 	@echo "make r2-worst-paths   worst setup and hold paths of the routed 2.0 layout, runs/worst-paths-2.0.txt"
 	@echo "make r2-gate-bad      the 25 enable mutants of 2.0, each caught by a run"
 	@echo "make signoff-2.0      1.0, 1.1 and 1.2 rebuilt and checked, then 2.0, its sign-off and our own checks"
-	@echo "make signoff          1.0 to 2.0 rebuilt and checked, then 3.0, its sign-off and our own checks"
+	@echo "make signoff          1.0 to 3.0 rebuilt and checked, then 3.1, its sign-off and our own checks"
+	@echo "make signoff-3.0      1.0 to 2.0 rebuilt and checked, then 3.0, its sign-off and our own checks"
+	@echo "make r31-src | r31-synth | r31-floorplan | r31-place   release 3.1 in build/release31, the compact outline"
+	@echo "make r31-cts | r31-grt | r31-route | r31-eco | r31-final   clock tree to GDS in build/release31/route"
+	@echo "make r31-final-timing | r31-backend-checks | r31-scan-sim | r31-check-views   checks of the routed 3.1 layout"
+	@echo "make r31-handoff      hand-off views of 3.1 in build/release31/handoff (r31-views: views/3.1)"
+	@echo "make r31-signoff-run  sign-off of 3.1 (SIGNOFF_FLAGS passed on)"
+	@echo "make r31-worst-paths | r31-routed-image | r31-ready-arrival   worst paths, picture and out_ready arrival of 3.1"
+	@echo "make r31-power-workload | r31-power-frozen | r31-grid-current-activity   own power and grid reports of 3.1"
+	@echo "make r31-cell-classes | r3-cell-classes | cell-classes-bad   standard-cell area by class of 3.1 and 3.0"
+	@echo "make ci-flow-31       the flow through placement of 3.1 with its floorplan check and early sign-off"
 	@echo "make r2-layout-check  the rebuilt 2.0 final DEF against the released one (r2-layout-check-bad: on 1.2's)"
 	@echo "make r3-src | r3-synth | r3-floorplan | r3-place   release 3.0 in build/release3, outline and pins held to 2.0"
 	@echo "make r3-cts | r3-grt | r3-route | r3-eco | r3-final   clock tree to GDS in build/release3/route"
@@ -100,8 +110,8 @@ help:
 	@echo "make power-breakdown  power of a signed-off layout by class and unit (POWER_SIGNOFF, POWER_NETLIST)"
 	@echo "make load-rates       clock and load rate of every register group on the workload"
 	@echo "make power-breakdown-bad  the breakdown on an instance table cut short"
-	@echo "make releases-check   function checks and bad inputs of the earlier releases 2.0, 1.2, 1.1 and 1.0"
-	@echo "make ci               the continuous-integration checks of the head release, 3.0"
+	@echo "make releases-check   function checks and bad inputs of the earlier releases 3.0, 2.0, 1.2, 1.1 and 1.0"
+	@echo "make ci               the continuous-integration checks of the head release, 3.1"
 
 # Early sign-off of the constraints on the placed design
 .PHONY: early
@@ -158,25 +168,28 @@ ci-proof:
 ci-flow-2: r2-synth r2-place r2-timing r2-check-floorplan r2-check-floorplan-bad r2-pins-check-bad \
 	r2-place-checks-bad r2-equivalence r2-early
 
-# Continuous integration of the head release, 3.0
+# Continuous integration of the head release, 3.1
 # The sign-off's function checks, whose mutant check takes most of the
 # time, run beside the other steps, which run one after another. The
 # sources are copied first, so that the two never write them at once. Each
 # step stops make when it fails, so the last line is reached only when all
-# eleven have passed. Release 2.0 and the frozen releases 1.0, 1.1 and 1.2
-# are checked by make releases-check at each release.
+# eleven have passed. The RTL and the bench of 3.1 are 3.0's, so the
+# function checks, the mutants, the proof and the bench runs are those of
+# 3.0, and the flow through placement is 3.1's. Release 3.0's flow, 2.0
+# and the frozen releases 1.0, 1.1 and 1.2 are checked by make
+# releases-check at each release.
 .PHONY: ci ci-checks ci-steps
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory model3-check
-	$(MAKE) --no-print-directory r3-src
+	$(MAKE) --no-print-directory r31-src
 	$(MAKE) --no-print-directory -j2 ci-checks ci-steps
 	@echo "ci: 11 passed, 0 failed"
 
-# The sign-off is called here and not through ci-function-3, whose copy of
-# the sources would race with that of the steps beside it.
+# The sign-off is called here and not through a make target with its own
+# copy of the sources, which would race with that of the steps beside it.
 ci-checks:
-	signoff run signoff/cwd_rx_160.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_3
+	signoff run signoff/cwd_rx_160_compact.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_31
 
 # The steps run with their own job count: with the two parallel jobs of ci
 # the flow's stages would start side by side.
@@ -188,15 +201,16 @@ ci-steps:
 	$(MAKE) --no-print-directory -j1 output-bench
 	$(MAKE) --no-print-directory -j1 bench-runs-bad
 	$(MAKE) --no-print-directory -j1 r3-xcheck
-	$(MAKE) --no-print-directory -j1 ci-flow-3
+	$(MAKE) --no-print-directory -j1 ci-flow-31
 
-# The earlier releases: the function checks, enable mutants, bench, output
-# stage testbench, four-state check and flow through placement of 2.0, the
-# function checks of 1.0, 1.1 and 1.2, the proof of the 1.1 count, the bad
-# inputs of 1.2, and the bench, four-state check and flow through placement
-# of 1.0
+# The earlier releases: the flow through placement of 3.0, the function
+# checks, enable mutants, bench, output stage testbench, four-state check
+# and flow through placement of 2.0, the function checks of 1.0, 1.1 and
+# 1.2, the proof of the 1.1 count, the bad inputs of 1.2, and the bench,
+# four-state check and flow through placement of 1.0
 .PHONY: releases-check
 releases-check:
+	$(MAKE) --no-print-directory ci-flow-3
 	$(MAKE) --no-print-directory ci-function-2
 	$(MAKE) --no-print-directory -j6 r2-gate-bad
 	$(MAKE) --no-print-directory r2-bench
@@ -211,7 +225,7 @@ releases-check:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
-	@echo "releases-check: 14 passed, 0 failed"
+	@echo "releases-check: 15 passed, 0 failed"
 
 # Proof of the dropped-sample count of release 1.1 on the patched output
 # stage: it saturates at 0xFFFF, adds exactly one for each drop, and a read
