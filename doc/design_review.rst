@@ -886,3 +886,134 @@ existing run changes (line numbers in the bench after the patch).
      - 2417
      - ``waiting`` in the test selection
      - the new run
+
+Review of the release 3.1 floorplan plan
+----------------------------------------
+
+The plan for release 3.1 (3.0's RTL in a 2:1 die of at most 90% of 3.0's:
+the outline, utilization by stage, macros, pins, grid, clock tree, routing
+estimate and power) was reviewed before the first placement, from the
+requirements, the interface and the specification's Release 3.1 section
+alone. The review confirmed the die and core on rows and sites, the macro
+coordinates and channel widths, the class table, the AFE pin pitch, the
+strap count, the static drop and the power. It raised 14 findings: 3 high,
+4 medium and 7 low. R8-4 rests on reading the top's wire s as the port
+register spread, and R8-10 on a guess of 3.0's die, so neither changes the
+plan beyond its wording. The plan above is the amended one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R8-1
+     - high
+     - The bank channel's west mouth was 3.0's tightest gcell (91%). Its
+       nets keep their length while the band loses 10% of its height, so
+       it reaches about 101%, and both fallbacks push cells into rows that
+       are full already.
+     - A pass limit at global route (no overflow, the mouth within what
+       detailed routing can fill) and a fallback in numbers: the band back
+       to 201.2 um, the rows above bank 0 down to 216.7 um at about 0.72.
+     - congestion map and worst gcell at the mouth at global route (run
+       record of each attempt); detailed-route DRC count
+   * - R8-2
+     - high
+     - The rows above bank 0 fill to 0.70 to 0.76, and the plan placed the
+       engines in two different regions. The pre-add select (+0.112 ns)
+       and SRAM reads (+0.268 ns) have no floor, and recovery would spend
+       their margin.
+     - The plan names each region's units (engines below the coefficient
+       bank). Both classes keep the setup margin of 0.05 ns after the tree,
+       and recovery runs only on paths beyond it.
+     - worst paths by class after placement and after the clock tree
+       (``make r31-worst-paths-place``, ``make r31-worst-paths-cts``)
+   * - R8-3
+     - high
+     - The requirements ask for 53% starting utilization. 3.1 starts at
+       66.0%, and 53% would need a 1.85 mm2 core. The floorplan target of
+       68% is also below the 68.7% expected after placement.
+     - The conflict is stated and listed as open: the die of the
+       specification's limits cannot hold 3.0's cells at 53%. The floorplan
+       check judges the placed design at 68% within 5 points.
+     - the floorplan check in CI (``make r31-check-floorplan``); the open
+       items of the README
+   * - R8-4
+     - medium
+     - Read with s as the port register spread (0.3 ns), the insertion
+       bound would be 1.28 ns.
+     - No change to the bound: s is the top's wire from its split to the
+       clock pin, and the spread has its own limit. The plan says so.
+     - our clock report at the slow corner (``make r31-backend-checks``)
+   * - R8-5
+     - medium
+     - No hold expectation at the fast corner, where denser rows shorten
+       the hops between flops and the hold cells need room near the banks.
+     - The plan expects 600 to 800 hold-class cells, keeps the SRAM clock
+       taps of 3.0 and the routed repair's 0.1 ns guard in both modes.
+     - hold by mode at the fast corner after the tree and after routing;
+       the hold class in ``make r31-cell-classes``
+   * - R8-6
+     - medium
+     - Every pin moves west, so the top's spine and the port budgets have
+       to be agreed again.
+     - The port budgets are times at the pins and the sign-off checks them
+       at both corners. The integration notes give the new pin table, and
+       the release notes tell the top that the spine must follow it.
+     - the sign-off's port checks; ``doc/pin_table_3.1.rst``
+   * - R8-7
+     - medium
+     - The interface defines REVISION as the release number, so a bench
+       written from it expects 0x0301 from 3.1.
+     - The interface now defines REVISION as the release of the function
+       (the RTL), and says that 3.1, a layout of 3.0's RTL, reads 0x0300.
+     - run ``revision``; the sign-off's equivalence of 3.1's netlist to
+       ``release3/rtl``
+   * - R8-8
+     - low
+     - Capacity for Metal1 to Metal4 falls by 12.7%, not 10%, and the nets
+       to the SRAM pins and ports do not shorten.
+     - Usage on Metal2 to Metal4 expected 8% higher, Metal2 about 38%.
+     - global route usage by layer against the plan
+   * - R8-9
+     - low
+     - The rows outside the macros and halos are 1,121,083 um2, not
+       1,131,000.
+     - Corrected: 63.1% at placement and 65.7% at the end.
+     - the floorplan of 3.1
+   * - R8-10
+     - low
+     - The plan does not give all four margins.
+     - All four are given (10.08, 10.40, 11.34 and 12.46 um).
+     - die and core of the 3.1 DEF
+   * - R8-11
+     - low
+     - The uplink list and the remaining pins are 90, not 88, so the pitch
+       is 6.85 um, not 7.0.
+     - Corrected (6.85 um, as in 3.0).
+     - ``doc/pin_table_3.1.rst``
+   * - R8-12
+     - low
+     - 615 cells of 8.7 um2 do not make the hold class's 5,958 um2.
+     - The class holds 615 hold buffers (5,336 um2) and 42 port buffers
+       that the hold repair made delay cells.
+     - ``make r3-cell-classes``
+   * - R8-13
+     - low
+     - The class count was a Python script, and the project's scripts are
+       Tcl.
+     - Rewritten in Tcl (``scripts/cell_classes.tcl``); it gives the same
+       table for 3.0. ``make cell-classes-bad`` shows it failing on an
+       unknown cell.
+     - ``make r3-cell-classes``, ``make cell-classes-bad``
+   * - R8-14
+     - low
+     - The plan holds the block to the whole 3% per rail, while the chip's
+       drop adds to it.
+     - The specification's limit for the block is 3% per rail and gives no
+       share of it to the chip, so the bar stays. The expected 0.06% and
+       0.2% leave nearly all of it to the top.
+     - the sign-off's IR drop; our grid script

@@ -357,8 +357,10 @@ K_MIN and K_MAX values above 16 are taken as 16. If K_MIN is above K_MAX, K_MAX
 is taken as K_MIN. DC_CFG reads back what was written.
 
 Release number (release 1.2 on). REVISION reads the major release number in
-``[15:8]`` and the minor release number in ``[7:0]``: 0x0300 in release 3.0,
-0x0200 in release 2.0 and 0x0102 in release 1.2. It reads the same after either reset, with the
+``[15:8]`` and the minor release number in ``[7:0]`` of the function, the
+RTL that the die carries: 0x0300 in releases 3.0 and 3.1, 0x0200 in release
+2.0 and 0x0102 in release 1.2. Release 3.1 is a new layout of 3.0's RTL, so
+it reads 0x0300 like 3.0. It reads the same after either reset, with the
 enable low and behind any other access. A write to it is ignored and changes
 no other register.
 

@@ -1633,7 +1633,7 @@ layout (run signoff-11, final DEF SHA-256 106c22a0) and from a floorplan of
 3.1 (``make r31-floorplan``), which places the macros, pins and grid but no
 standard cell.
 
-**Cells by class.** ``scripts/cell_classes.py`` sorts the standard cells
+**Cells by class.** ``scripts/cell_classes.tcl`` sorts the standard cells
 of a DEF into the classes below by the names that the flow gives them and
 by cell type, and counts each resized cell of the synthesis netlist at its
 synthesized size with the difference in the repair class (``make
@@ -1689,8 +1689,9 @@ cells): the kit's fan-out limit of 8 alone gave 492 of the 836 nets that it
 repaired, so those buffers follow the netlist, not the wire lengths.
 Setup repair adds 6,474 um2 of buffers at placement and about 2,000 more on
 the routed layout, and it sized 797 cells up and 2,675 down. The hold
-buffers are 615 delay cells of 8.7 um2, most of them at the SRAM inputs
-(hold margin 0.1 ns). The tree is 1,566 buffers, mostly sg13g2_buf_8 at
+class is 615 buffers of the hold repair (5,336 um2), most of them at the
+SRAM inputs (hold margin 0.1 ns), and 42 port input buffers that the hold
+repair changed into delay cells. The tree is 1,566 buffers, mostly sg13g2_buf_8 at
 the leaves. Of the 736,432 um2 the timing cannot give back the flops, the
 gates and the synthesized logic (664,152 um2, 90%). What may come back is at
 most the 72,000 um2 of the other classes, and realistically a part of the
@@ -1699,9 +1700,10 @@ buffers where a placement change removes the cause, and of the leaf
 buffers' size.
 
 **1. Outline and core.** The die is 1,756.16 x 878.08 um, 1,542,049 um2,
-89.9% of 3.0's die and exactly 2:1. The core keeps 3.0's margins: 226 rows
-of 3,616 sites (0.48 x 3.78 um) from ( 10.08 11.34 ), a core of 1,735.68 x
-854.28 um, 1,482,757 um2, 89.7% of 3.0's core. One row less (3.78 um)
+89.9% of 3.0's die and exactly 2:1. The core keeps 3.0's margins (10.08 um
+west, 10.40 east, 11.34 south, and 12.46 north against 12.44, the rest of
+the 2:1 height): 226 rows of 3,616 sites (0.48 x 3.78 um) from ( 10.08 11.34 ),
+a core of 1,735.68 x 854.28 um, 1,482,757 um2, 89.7% of 3.0's core. One row less (3.78 um)
 would cost 5.6 um of height for nothing, and one row more breaks the area
 bar. Utilization, cells and macros over the core, derived from 3.0's areas
 by class (the macros are 311,527 um2, 21.0% of the new core):
@@ -1725,14 +1727,25 @@ by class (the macros are 311,527 um2, 21.0% of the new core):
      - 63.4%
      - 70.7%, 70.0% if 10,000 um2 come back
 
-The standard cells alone fill about 65% of the rows outside the macros and
-their halos (1,131,000 um2), against 57% in 3.0, so the placement density
-goes from 0.60 to 0.70. The floorplan check takes 68% as its target, and
-the final layout check allows up to 73%.
+The standard cells alone fill 63.1% of the rows outside the macros and
+their halos (1,121,083 um2) at placement and 65.7% at the end, against 57%
+in 3.0, so the placement density goes from 0.60 to 0.70. The floorplan
+check takes 68% as its target within 5 points (it judges the placed
+design), and the final layout check allows up to 73%.
 
-**2. Macros.** The data flow of 3.0 stays: the half-band engines between
-the state banks and below the coefficient bank, the lanes and adder trees
-west, the output stage east.
+The requirements ask for a 2:1 rectangle at 53% starting utilization. That
+sized the outline of release 1.0. 3.0 kept 2.0's outline and started at
+59.3%, and 3.1's die, at most 90% of 3.0's, starts 3.0's cells at 66.0%. At
+53% the same cells and macros would need a core of 1.85 mm2, more than
+3.0's. So 3.1 cannot meet both, and the starting utilization stays an open
+item of this release.
+
+**2. Macros.** The data flow of 3.0 stays. The half-band engines sit below
+the coefficient bank, between the state banks' pin rows (about x 600 to
+930). The lanes, adder trees, CICs and NCO fill the west and middle below
+them, the DC canceller and the output stage's write side sit between bank 0
+and state bank Q, and the output stage's read side and the command logic
+sit in the band below bank 1.
 
 - North row, flush with the north edge (y 746.84 to 865.62), in R0 with the
   pins on the south face: state bank I at the west edge (x 10.08), the
@@ -1760,9 +1773,12 @@ spreads from 20 um inside the core's west edge to the split at bank 0's west
 channel, x 30.08 to 1,109.28, a pitch of 31.7 um (34.3 in 3.0), so each
 lane stays above its own pair and the adder trees gather them without
 folding back; the lanes' width follows the pins, 1,079 um against 1,165.
-The uplink list and the remaining pins (88) stay under the output buffer
-from 1,109.28 to 1,725.76 at a pitch of 7.0 um, as in 3.0 (same width, the
-split moved 86 um west with the banks). The pin table of the integration
+The uplink list (69) and the remaining pins (21) stay under the output
+buffer from 1,109.28 to 1,725.76 at a pitch of 6.85 um, as in 3.0 (same
+width, the split moved 86 um west with the banks). Every pin keeps its
+edge and its order but moves west, so the top's spine below the block must
+follow the new positions. The port budgets are times at the pins, and the
+sign-off checks them at both corners. The pin table of the integration
 notes gives every position (``doc/pin_table_3.1.rst``).
 
 **4. Grid.** TopMetal1 straps 4 um wide at 75.6 um, as in 3.0: 23 straps
@@ -1785,16 +1801,29 @@ their own buffers. The pin moves 86 um west with the split and the core is
 skew of 0.185 ns and a port register spread of 0.097 ns, and 3.1 is
 expected at or below these. The ``out_ready`` capture registers must not
 arrive earlier than 0.09 ns before the mean (R7-4, ``make
-r31-ready-arrival``).
+r31-ready-arrival``). Note that s in the bound is the top's wire from its
+split to the block's clock pin, not the spread of the port registers,
+which has its own limit of 0.3 ns.
+
+Hold at the fast corner: 3.0 needed 657 cells in the hold class, 615 of
+them hold buffers, most at the SRAM inputs, where the macros are clocked
+0.4 to 0.6 ns ahead of their registers, and on the scan shift path. The
+macros' clock taps stay as in 3.0, so the SRAM share stays, while shorter
+wires between flops may need a few more. 3.1 is expected at 600 to 800
+hold-class cells, and hold must keep the 0.1 ns guard of the routed
+repair in both modes.
 
 **6. Routing.** The SRAMs block Metal1 to Metal4, so only Metal5
 (horizontal) crosses them. 3.0's global route used 23.4% of the derated
 capacity (Metal2 35.3%, Metal3 27.9%, Metal4 23.1%, Metal5 17.8%) with 2.53 m
 of global wire, and its tightest gcell was at 91% of what detailed routing
 can fill, just west of bank 1's south-west corner, where the band's nets
-turn into the bank channel. 3.1 has about 10% less capacity and about 5%
-less wire (the span of a net scales with the square root of the area), so
-usage rises by about 6% overall. By region:
+turn into the bank channel. Outside the macros, where Metal1 to Metal4 can
+be used, 3.1 has 12.7% less area (1,171,230 against 1,341,033 um2). It has
+about 5% less wire (the span of a net scales with the square root of the
+area), though not on the nets to the SRAM pins and the ports, whose ends
+keep their places. Usage on Metal2 to Metal4 therefore rises by about 8%,
+Metal2 to about 38%. By region:
 
 .. list-table::
    :header-rows: 1
@@ -1819,16 +1848,29 @@ usage rises by about 6% overall. By region:
    * - band below bank 1 (181 um)
      - 0.59
      - 0.66
-     - the worst spot: the west mouth of the bank channel, at 91% in 3.0,
-       expected near 100% of what detailed routing can fill
+     - the worst spot: the west mouth of the bank channel, at 91% in 3.0.
+       Its capacity shrinks with the band (0.90) while its nets keep their
+       length, so about 100% of what detailed routing can fill
    * - over the macros
      - none
      - none
      - Metal5 alone, 18% in 3.0, about 20%
 
-No region is expected to overflow at global route. If the bank channel's
-west mouth does, the fix is a soft blockage at that mouth or a wider
-channel, not a larger die.
+Global route must show no overflow and the worst gcell at the bank
+channel's west mouth within what detailed routing can fill. If the mouth
+is over, the band goes back to 3.0's 201.2 um (bank 0 at 400 um), which
+takes 20 um from the rows between bank 0 and state bank Q (236.7 to
+216.7 um, their cells then at about 0.72 of the rows), and if that is not
+enough the next step is a larger die, not a narrower channel.
+
+**Timing.** The worst setup paths of 3.0 are the pre-add select in the
+half-band engine (+0.112 ns, its select fans out to both MACs through six
+buffers) and the SRAM reads (+0.268 ns, capture registers at the pins).
+Both stay inside one region whose macros keep their places relative to
+each other, so they should not lengthen. Each must keep at least the
+repair's setup margin (0.05 ns) after the clock tree. Area or power
+recovery runs only on paths with more than that margin, and is taken back
+if either class drops below it.
 
 **7. Power.** 3.0 draws 28.888 mW at 160 MHz (run signoff-11). The cells
 are the same. Signal wire is about 1.77 m in 3.0; with about 5% less wire,
