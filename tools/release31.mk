@@ -104,18 +104,18 @@ R31_CLASS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
 .PHONY: r31-cell-classes r3-cell-classes cell-classes-bad
 r31-cell-classes: r31-final
-	python3 scripts/cell_classes.py $(R31_ROUTE)/final.def $(R31_DIR)/synth/cwd_rx.v $(R31_CLASS_LEFS) \
-		--core-area 1482757 | tee $(R31_DIR)/cell_classes.csv
+	tclsh scripts/cell_classes.tcl $(R31_ROUTE)/final.def $(R31_DIR)/synth/cwd_rx.v 1482757 $(R31_CLASS_LEFS) \
+		> $(R31_DIR)/cell_classes.csv; status=$$?; cat $(R31_DIR)/cell_classes.csv; exit $$status
 r3-cell-classes: r3-final
-	python3 scripts/cell_classes.py $(R3_ROUTE)/final.def $(R3_DIR)/synth/cwd_rx.v $(R31_CLASS_LEFS) \
-		--core-area 1652560 | tee $(R3_DIR)/cell_classes.csv
+	tclsh scripts/cell_classes.tcl $(R3_ROUTE)/final.def $(R3_DIR)/synth/cwd_rx.v 1652560 $(R31_CLASS_LEFS) \
+		> $(R3_DIR)/cell_classes.csv; status=$$?; cat $(R3_DIR)/cell_classes.csv; exit $$status
 
 # The class table has to fail on a DEF with a cell that no class knows.
 cell-classes-bad: r3-final
 	@mkdir -p $(R31_DIR)/bad
 	sed '0,/^ *- _[0-9]*_ sg13g2_/s/^\( *- \)_\([0-9]*\)_ /\1unknown_\2 /' $(R3_ROUTE)/final.def > $(R31_DIR)/bad/unknown_cell.def
-	@if python3 scripts/cell_classes.py $(R31_DIR)/bad/unknown_cell.def $(R3_DIR)/synth/cwd_rx.v $(R31_CLASS_LEFS) \
-		> $(R31_DIR)/bad/cell_classes.log 2>&1; then echo "the class table passed an unknown cell"; exit 1; fi
+	@if tclsh scripts/cell_classes.tcl $(R31_DIR)/bad/unknown_cell.def $(R3_DIR)/synth/cwd_rx.v 1652560 \
+		$(R31_CLASS_LEFS) > $(R31_DIR)/bad/cell_classes.log 2>&1; then echo "the class table passed an unknown cell"; exit 1; fi
 	grep "FAIL" $(R31_DIR)/bad/cell_classes.log
 
 # Picture of the routed layout
