@@ -21,11 +21,10 @@ export CORE_AREA = 10.08 11.34 1745.76 865.62
 export MACRO_OUTPUT_BAND = 380
 
 # Spare cells
-# The same grid of one cluster every 150 um, none within 20 um of an SRAM,
-# has room for fewer clusters in the smaller core.
-export SPARE_CLUSTERS = 48
+# The grid of one cluster every 150 um, none within 20 um of an SRAM, still
+# holds 3.0's 54 clusters in the smaller core.
 
 # Placement
-# The standard cells fill about 65% of the core outside the macros and
+# The standard cells fill 63 to 66% of the rows outside the macros and
 # their halos, against 57% in 3.0, so the placer's target density follows.
 export PLACE_DENSITY = 0.70
