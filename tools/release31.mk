@@ -175,9 +175,21 @@ r31-worst-paths-cts: r31-cts
 	$(MAKE) --no-print-directory $(R31_LAYOUT) $(call r31_stage_paths,cts)
 	@grep -hE "^(mode|setup|hold)" $(call r31_stage_paths,cts) | head -12
 
+# The die checks of the floorplan check have to fail on a die bar of
+# 1,500,000 um2 and an aspect of 2.1.
+.PHONY: r31-die-check-bad
+r31-die-check-bad: r31-place
+	@mkdir -p $(R31_DIR)/bad
+	@if $(R31_CHECK_SETTINGS) DIE_ASPECT=2.1 DIE_AREA_MAX=1500000 PLACED_DEF=$(R31_DIR)/place.def \
+		$(LAYPNR) -threads 2 -exit scripts/check_floorplan.tcl > $(R31_DIR)/bad/die_check.log 2>&1; then \
+		echo "the floorplan check passed a die over its bar"; exit 1; fi
+	@grep -E "^FAIL: die" $(R31_DIR)/bad/die_check.log
+	@[ $$(grep -cE "^FAIL: die" $(R31_DIR)/bad/die_check.log) -eq 2 ]
+
 # Flow of 3.1 through placement, with its checks, for CI
 .PHONY: ci-flow-31
-ci-flow-31: r31-synth r31-place r31-timing r31-check-floorplan r31-check-floorplan-bad r31-equivalence r31-early
+ci-flow-31: r31-synth r31-place r31-timing r31-check-floorplan r31-check-floorplan-bad r31-die-check-bad \
+	r31-equivalence r31-early
 
 # From a clean checkout: 1.0 to 2.0 rebuilt and checked against their
 # released DEFs, 3.0 rebuilt to its released DEF, then 3.1 from its RTL to
