@@ -112,6 +112,11 @@ foreach inst [$block getInsts] {
     utl::info FLW 42 "[$inst getName]: clock pin moved from [$leaf getName] to [$target getName]"
 }
 
+# out_ready capture registers
+if {[info exists ::env(READY_LEAD_TARGET)]} {
+    source [file join [file dirname [info script]] ready_skew.tcl]
+}
+
 # Scan shift hold
 # In shift, scan_en is timed from the fabric_clk tree (about 0.3 ns) into
 # core_clk flops whose tree is over a nanosecond later, so the hold check at

@@ -28,3 +28,10 @@ export MACRO_OUTPUT_BAND = 380
 # The standard cells fill 63 to 66% of the rows outside the macros and
 # their halos, against 57% in 3.0, so the placer's target density follows.
 export PLACE_DENSITY = 0.70
+
+# Clock tree
+# Next to the core_clk pin the tree clocks a few of the registers that
+# capture out_ready up to 0.13 ns before the mean, against the limit of
+# 0.09 ns. Their leaves get one more buffer (flow/ready_skew.tcl).
+export READY_LEAD_TARGET = 0.03
+export READY_LEAF_BUFFER = sg13g2_buf_1

@@ -46,7 +46,7 @@ if {![dict size $synthesized]} {
 }
 
 # Classes
-set clock_names {clkbuf_* clkload* clock_trunk* sram_clock* cts_*}
+set clock_names {clkbuf_* clkload* clock_trunk* sram_clock* small_clock* ready_clock* cts_*}
 set repair_names {rebuffer* fanout* load_slew* max_cap* max_length* split* wire* input* output* remap* gate_clone*}
 proc matches {name patterns} {
     foreach pattern $patterns { if {[string match $pattern $name]} { return 1 } }
