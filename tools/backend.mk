@@ -34,7 +34,7 @@ run_laypnr = $(LAYPNR) -threads $(FLOW_THREADS) -exit $(1) > $(ROUTE_DIR)/$(2).l
 	|| (tail -30 $(ROUTE_DIR)/$(2).log; exit 1)
 
 # Content sums
-$(ROUTE_DIR)/sums/cts.sum: FORCE $(PLACE_DEF) $(BACKEND_SETTINGS) flow/cts_prepare.tcl flow/cts_repair.tcl \
+$(ROUTE_DIR)/sums/cts.sum: FORCE $(PLACE_DEF) $(BACKEND_SETTINGS) flow/cts_prepare.tcl flow/cts_repair.tcl flow/ready_skew.tcl \
 		$(FUNC_SDC) constraints/cwd_rx_shift.sdc
 	$(content_sum)
 $(ROUTE_DIR)/sums/grt.sum: FORCE $(ROUTE_DIR)/cts.def $(BACKEND_SETTINGS) flow/layers.tcl flow/route_repair.tcl \
