@@ -8,6 +8,99 @@ floorplan are in :doc:`specification`. The figures come from the final
 layout of release 1.0 unless they are marked as release 1.1 or 1.2 (see
 :doc:`release_notes`).
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 laid out again in a smaller outline. The
+function, the ports, their directions and layers, the south edge and the
+pin order are 3.0's, REVISION still reads 0x0300, and the timing at the
+ports is held to the same budgets. What changes for the top is the size of
+the block and the place of every pin along its south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 3.1
+   * - die
+     - 1,842.08 x 930.98 um (1,714,940 um2)
+     - 1,756.16 x 878.08 um (1,542,049 um2)
+   * - core
+     - 1,821.6 x 907.2 um from ( 10.08 11.34 )
+     - 1,735.68 x 854.28 um from ( 10.08 11.34 )
+   * - AFE pins (``afe_bit``, ``afe_enable``, ``core_clk``)
+     - x 47.04 to 1,177.92 um, pitch 34.27 um
+     - x 46.08 to 1,093.44 um, pitch 31.74 um
+   * - uplink and remaining pins (``out_*``, ``cmd_*``, resets, scan)
+     - x 1,198.56 to 1,808.16 um, pitch 6.85 um
+     - x 1,112.64 to 1,722.24 um, pitch 6.85 um
+   * - supply pins ``VDD`` and ``VSS``
+     - 24 TopMetal1 straps each, 4 um wide at 75.6 um, and short pieces
+     - 23 TopMetal1 straps each, 4 um wide at 75.6 um, from x 28.08 (VDD)
+       over the full core height (y 11.12 to 865.84), a piece east of
+       each output bank and one in the channel beside the coefficient
+       bank, 26 shapes per pin
+
+Every signal pin is on Metal4 at y = 0, and its position is in the table
+below, which ``make r31-handoff`` writes from the final DEF. The top's
+spine must follow the new positions. The supply shapes are in
+``views/3.1/cwd_rx.lef``. The top joins them from TopMetal2, as for 3.0.
+
+.. include:: pin_table_3.1.rst
+
+The top clocks the block at 6.25 ns, as for 3.0, and its own wire from the
+split of the core clock to the block's clock pin must stay within 0.1 ns.
+At the slow corner the core clock reaches the registers 1.241 to 1.502 ns
+after the pin (mean 1.364 ns), against 1.317 to 1.503 ns (mean 1.414 ns) in
+3.0, so a top balanced to 3.0's models must balance its tree again. The
+views are new, for the same function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.1
+   * - abstract
+     - ``views/3.1/cwd_rx.lef``, the new size, pins and supply shapes
+   * - timing models
+     - ``views/3.1/cwd_rx_*.lib``, characterized against the same 6.25 ns
+       constraints as 3.0's
+   * - scan chains
+     - ``views/3.1/cwd_rx_scan.txt``: the same 5,646 flops, stitched again
+       by location, 787 on each of the seven core chains and 137 on the
+       fabric chain
+   * - layout, netlist, parasitics
+     - rebuilt by ``make r31-handoff`` in ``build/release31/handoff``, with
+       sizes and SHA-256 in ``views/3.1/MANIFEST.txt``
+   * - constraints
+     - ``views/3.1/cwd_rx_func.sdc`` and ``cwd_rx_shift.sdc``, equal to
+       3.0's
+
+The models carry timing only. The block's power at 160 MHz, at the typical
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Release 3.1
+     - Release 3.0
+     - Source
+   * - workload (the enable high 84% of the time)
+     - 29.14 mW
+     - 28.89 mW
+     - sign-off (runs signoff-12 and signoff-11)
+   * - enable low (window of the kbounds run)
+     - 4.90 mW
+     - 4.78 mW
+     - ``make r31-power-frozen``, our own report
+
+The spare clusters keep 3.0's pitch and cell mix, and the smaller core still
+holds 54 of them:
+
+.. include:: spare_table_3.1.rst
+
 Release 3.0.1
 -------------
 

@@ -1887,3 +1887,89 @@ upsizing and buffers on paths with margin (``repair_timing
 -recover_power`` after the tree, with the setup margin kept), the hold
 buffers at the SRAM inputs (the macros' clock lead against their input
 hold), and the leaf buffers' size.
+
+As built
+~~~~~~~~
+
+The layout follows the plan: the die, core, macros, pins and grid are those
+above, and placement filled 68.7% of the core. One step was added after
+the tree. Next to the ``core_clk`` pin the tree clocked five registers
+that capture ``out_ready`` 0.129 ns before the mean arrival, against the
+0.09 ns of R7-4, so each clock leaf that clocks such a register more than
+0.03 ns early now gets one buffer ahead of its sinks
+(``flow/ready_skew.tcl``, ``READY_LEAD_TARGET``). Ten leaves were delayed,
+and the routed lead is 0.033 ns at the slow corner (``runs/compact-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - 3.1 (run signoff-12)
+     - 3.0 (run signoff-11)
+   * - die
+     - 1,542,049 um2, 2:1
+     - 1,542,049 um2, 2:1
+     - 1,714,940 um2
+   * - utilization at placement and final
+     - 68.7% and 70.7%
+     - 68.7% and 70.8%
+     - 61.7% and 63.4%
+   * - standard cells
+     - 736,432 um2 less what comes back
+     - 737,958 um2
+     - 736,432 um2
+   * - hold class
+     - 600 to 800 cells
+     - 899 cells, 7,934 um2
+     - 657 cells, 5,958 um2
+   * - global route usage, tightest gcell
+     - 25%, the bank channel's mouth near 100%
+     - 25.9%, 90% in the lane rows, none over 100%
+     - 23.4%, 91%
+   * - worst setup, slow corner
+     - pre-add and SRAM reads above 0.05 ns
+     - +0.118 ns
+     - +0.112 ns
+   * - worst hold, fast corner
+     - 0.1 ns guard of the routed repair
+     - +0.127 ns
+     - +0.116 ns
+   * - clock tree, slow corner
+     - at or below 3.0's
+     - insertion 1.502 ns, skew 0.261 ns, port registers 0.138 ns
+     - 1.503, 0.185 and 0.097 ns
+   * - static drop, sign-off and our own script
+     - under 0.06% and 0.2%
+     - 0.052% (0.62 mV) and 0.252% (2.724 mV)
+     - 0.049% and 0.160%
+   * - workload power
+     - about 28.3 mW
+     - 29.14 mW
+     - 28.89 mW
+
+Four figures came out worse than the plan. The hold class grew by 242
+cells, most of them on scan shift paths between neighbouring flops, whose
+hops the denser rows shorten. The tree's skew rose from 0.185 to 0.261 ns
+and the port register spread from 0.097 to 0.138 ns, within the limit of
+0.3 ns. Our own worst drop is 0.252%, above the plan's 0.2% but far under
+3%. Power did not fall with the wire either: 29.14 mW against 28.89 mW,
+with 1.735 m of routed wire against 1.767 m, 1.8% less. The goal of 30.0 mW
+holds with 0.86 mW to spare.
+
+The recovery of cell area found little that the timing does not need
+(``runs/compact-1.rst``). The setup repair's buffers are mostly those that
+the kit's fan-out limit of 8 asks for, and its sizing already uses less
+area than synthesis gave. Power recovery on the routed layout would take
+0.3% of the cells for 0.15 ns of the worst setup slack, and a lower hold
+margin in scan shift 0.06%. Neither was kept, and the standard cells of 3.1
+take 0.2% more area than 3.0's, while the die gives back 10.1%.
+
+The worst setup path is now a read of output bank 0 whose capture register
+sits north of the bank, away from its pins, so its read data runs round the
+macro. 11 of the 96 read registers sit on the far side of their bank (6 in
+3.0). That class keeps more than the plan's floor, and moves by about
+0.15 ns from one routing to the next.
+
+The starting utilization of 66.0% departs from the requirements' 53%,
+which this die cannot give 3.0's cells. The departure is listed as open.

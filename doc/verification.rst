@@ -715,3 +715,15 @@ waiting-1), of which ``waiting`` takes 1.7 s and the three runs that fill
 512 samples 81 s (``dropped`` 42 s, ``overflow`` 21 s, ``marker_drop``
 18 s). The design file declares 95 s. The sign-off's guidance of 40 s is
 not met, and the locked runs that fill the buffer are what exceed it.
+
+Release 3.1
+-----------
+
+Release 3.1 is a new layout of 3.0's RTL, so its testbench is 3.0.1's,
+with every patch up to ``release3/tb2.patch``, and the sign-off's function
+checks on ``cwd_rx_160_compact`` read the same sources and design file as
+on ``cwd_rx_160`` but for the layout settings. In run signoff-12 the
+design's testbench caught 26 of 30 mutants and 20 of 20 in control, with
+coverage of 99.6% of lines and 98.2% of branches, and its twelve runs took
+91 s. The gate-level runs of the sign-off and our scan shift simulation
+ran on 3.1's routed netlist and passed.

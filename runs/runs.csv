@@ -55,3 +55,8 @@ signoff-11,sign-off 3.0.1,0.112,0.0,0.116,0,0,736432,63.4,make signoff --record 
 ci-10,CI 3.0.1,,,,,,,,make ci through .ci/run on a clean clone of 2c7beb3 with an empty HOME: 11 passed 0 failed in 862 s (14.4 minutes) beside the end of signoff-11 and the start of release-6
 release-6,release 3.0.1,0.112,0.0,0.116,0,0,736432,63.4,signoff --release on the build of signoff-11 (clean clone of a55b947 with 3.0's final DEF) in 26 minutes; SIGNOFF PASS (31 passed); mutants 26 of 30 and 20 of 20 by the design's bench alone; record check 16 of 16 passed
 releases-3,earlier releases,,,,,,,,make releases-check on a clean clone of 7727112: 2.0's function checks enable mutants bench output stage testbench four-state check and flow through placement and the checks of 1.0 1.1 and 1.2 all pass (14 passed 0 failed) in 39 minutes beside release-6
+compact-1a,place 3.1 (planned floorplan),-0.112,-2.3,,,,706631,68.7,placement in the 2:1 die of 1542049 um2 with placement density 0.70; ideal clocks; worst paths the output banks' reads before the tree's clock lead; 4160 buffers in 1030 nets by repair_design (492 fan-out nets)
+compact-1a,route 3.1 (planned floorplan),0.181,0.0,0.106,0,0,738114,70.8,global route 25.9% usage and tightest gcell 90% with no overflow; detailed route 0 violations; signoff --only slack electrical and the layout power and deck groups pass with 29.116 mW and 1.736 m; make r31-ready-arrival fails: out_ready registers 0.129 ns before the mean against 0.09 ns
+compact-1b,route 3.1 (area recovery trial),0.178,0.0,0.133,0,0,737612,70.8,own figures; repair_timing -recover_power after the tree taken back (0.027 ns short by the placement estimate) and scan-shift hold margin 0.05 ns saving 407 um2 of hold buffers; not kept; a probe of power recovery on the routed 1a saved 2199 um2 for 0.148 ns of setup and was not kept
+compact-1c,route 3.1 (out_ready leaves delayed),0.118,0.0,0.127,0,0,737958,70.8,one buffer ahead of each of ten clock leaves with an out_ready register more than 0.03 ns early (flow/ready_skew.tcl); lead 0.033 ns slow and 0.001 ns fast; the released layout
+signoff-12,sign-off 3.1,0.118,0.0,0.127,0,0,737958,70.8,make signoff --record from a clean checkout of 8642364 in 50 minutes; 1.0 to 3.0 DEFs equal to the released ones; cwd_rx_160_compact SIGNOFF PASS (30 passed) with 29.142 mW and 1.735 m of wire; mutants 26 of 30 and 20 of 20 by the design's bench alone; bench 91 s; own checks and scan simulation pass

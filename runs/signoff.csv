@@ -69,3 +69,17 @@ cwd_rx_160,setup_slack_ns,0.111732
 cwd_rx_160,synth_cells,39878
 cwd_rx_160,timed_endpoints,40167
 cwd_rx_160,wire_length_um,1.76684e+06
+cwd_rx_160_compact,bench_cycles_per_sample,2048
+cwd_rx_160_compact,cell_area_um2,737958
+cwd_rx_160_compact,core_area_um2,1.48276e+06
+cwd_rx_160_compact,die_area_um2,1.54205e+06
+cwd_rx_160_compact,excepted_endpoints,11560
+cwd_rx_160_compact,exceptions,19
+cwd_rx_160_compact,hold_slack_ns,0.126791
+cwd_rx_160_compact,max_delays_ns,28.25
+cwd_rx_160_compact,period_ns,6.25
+cwd_rx_160_compact,power_mw,29.1417
+cwd_rx_160_compact,setup_slack_ns,0.117795
+cwd_rx_160_compact,synth_cells,39878
+cwd_rx_160_compact,timed_endpoints,40167
+cwd_rx_160_compact,wire_length_um,1.73493e+06
