@@ -1,17 +1,165 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 is the 160 MHz grade of release 3.0 laid out again in a smaller
+outline, the layout of commit 8642364. The RTL, the testbench with its
+patches up to ``release3/tb2.patch``, the constraints, the ports and the pin
+order are 3.0.1's, and REVISION still reads 0x0300, because the function is
+3.0's (:doc:`specification`, Release 3.1). ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of 8642364 rebuilt 1.0 to 2.0
+and 3.0 equal to their released final DEFs, built 3.1 from its RTL, and the
+sign-off command ended in **SIGNOFF PASS** (run signoff-12, 30 passed).
+
+For the top
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 3.1
+   * - die
+     - 1,842.08 x 930.98 um, 1,714,940 um2
+     - 1,756.16 x 878.08 um, 1,542,049 um2 (89.9%), 2:1
+   * - signal pins
+     - Metal4 on the south edge, 3.0's order
+     - the same ports, layer, edge and order, at new positions:
+       the AFE list from x 46.08 to 1,093.44 um, the uplink list and the
+       remaining pins from x 1,112.64 to 1,722.24 um
+   * - supply pins
+     - ``VDD`` and ``VSS`` on TopMetal1, 24 straps each at 75.6 um
+     - ``VDD`` and ``VSS`` on TopMetal1, 23 straps each at 75.6 um over the
+       full core height, with a piece east of each output bank and one in
+       the channel beside the coefficient bank (26 shapes each)
+   * - clock
+     - 6.25 ns, insertion 1.317 to 1.503 ns at the slow corner
+     - 6.25 ns, insertion 1.241 to 1.502 ns (mean 1.364 ns)
+   * - views
+     - ``views/3.0``
+     - ``views/3.1``: a new LEF, and new Liberty, SDC and netlist of the
+       same function; the SDC equal to 3.0's
+
+The integration notes give every pin position (:doc:`integration`, Release
+3.1). The top's spine below the block has to follow them, and a top that
+balanced its clock to 3.0's models must balance it again.
+
+What changed
+~~~~~~~~~~~~
+
+- The outline: the macros keep their rows and channels, redrawn for the
+  narrower and lower core, and the band below the output banks is 181 um
+  instead of 201 um. Placement fills 68.7% of the core and the routed
+  layout 70.8%, against 61.7% and 63.4% in 3.0.
+- The clock tree step puts one buffer ahead of each leaf that clocks an
+  ``out_ready`` capture register more than 0.03 ns before the mean
+  (``flow/ready_skew.tcl``), because the tree clocked five of them
+  0.129 ns early next to the moved clock pin.
+- The standard cells by class, against 3.0 (``make r31-cell-classes``,
+  ``make r3-cell-classes``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Class
+       - 3.0 (um2)
+       - 3.1 (um2)
+     * - scan flops and clock gates
+       - 362,074
+       - 361,986
+     * - logic
+       - 302,078
+       - 302,098
+     * - setup repair and resizing
+       - 37,573
+       - 36,386
+     * - hold buffers
+       - 5,958
+       - 7,934
+     * - clock tree
+       - 21,971
+       - 22,776
+     * - spare clusters
+       - 6,779
+       - 6,779
+     * - standard cells
+       - 736,432
+       - 737,958
+
+  The recovery of area that the timing does not need found little: power
+  recovery on the routed layout would save 0.3% of the cells for 0.15 ns
+  of the worst setup slack, and a lower hold margin in scan shift 0.06%.
+  Neither was kept (``runs/compact-1.rst``).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1 (signoff-12)
+     - Release 3.0 (signoff-11)
+   * - worst setup, slow corner
+     - +0.118 ns
+     - +0.112 ns
+   * - worst hold, fast corner
+     - +0.127 ns
+     - +0.116 ns
+   * - workload power (goal 30.0 mW)
+     - 29.14 mW
+     - 28.89 mW
+   * - routed wire
+     - 1.735 m
+     - 1.767 m
+   * - static drop, sign-off (its own power per cell at 1.2 V, fed at the
+       supply pins)
+     - 0.052% (0.62 mV)
+     - 0.049% (0.59 mV)
+   * - static drop, our own grid script (the workload's activity, slow
+       corner, 1.08 V, fed at the pins)
+     - 0.252% (2.724 mV)
+     - 0.160% (1.723 mV)
+   * - clock tree: port register spread, skew, insertion
+     - 0.138, 0.261 and 1.502 ns
+     - 0.097, 0.185 and 1.503 ns
+   * - ``out_ready`` registers before the mean
+     - 0.033 ns slow, 0.001 ns fast
+     - 0.010 ns slow, 0.015 ns fast
+   * - mutants by the design's testbench
+     - 26 of 30, 20 of 20 in control
+     - the same
+
+Open
+~~~~
+
+- The starting utilization is 66.0%, against the requirements' 53%, which
+  the die of the specification's limits cannot give 3.0's cells.
+- The worst setup path is a read of output bank 0 whose capture register
+  sits north of the bank. 11 of 96 read registers sit on the far side of
+  their bank, and that class moves by about 0.15 ns with routing.
+- The hold class grew by 242 cells, and power and our own drop rose a
+  little, each within its limit.
+
 Release 3.0.1
 -------------
 
 Release 3.0.1 is release 3.0's layout, the layout of commit b12d4de, with
-the testbench of commit a55b947. Nothing changes for the top: the GDS,
-LEF, Liberty, netlist, SPEF and SDC are those of ``views/3.0`` and its
-manifest, and REVISION still reads 0x0300. ``make signoff`` on a clean
-checkout of a55b947 rebuilt the final DEF equal to 3.0's
-(``release3/layout.sha256``), and the sign-off command ended in SIGNOFF
-PASS (run signoff-11). **The run with** ``--release`` **on that build
-ended in SIGNOFF PASS** (run release-6), which 3.0 did not reach.
+the testbench of commit a55b947. The RTL, layout settings, constraints and
+flow scripts are 3.0's. Nothing changes for the top: the GDS, LEF,
+Liberty, netlist, SPEF and SDC are those of ``views/3.0`` and its
+manifest, and REVISION still reads 0x0300 (:doc:`specification`, Release
+3.0.1). ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+a55b947 rebuilt 1.0, 1.1, 1.2 and 2.0 and found each equal to its released
+final DEF, then built 3.0 from its RTL to a final DEF equal to 3.0's
+(``release3/layout.sha256``). The sign-off command ended in SIGNOFF PASS
+(run signoff-11), and our own checks passed on that build. **The run with**
+``--release`` **on that build ended in SIGNOFF PASS** (run release-6),
+which 3.0 did not reach. The commits after a55b947 add the formal proof
+and CI's steps, and change documents and records only.
 
 What changed
 ~~~~~~~~~~~~
@@ -30,7 +178,10 @@ What changed
 - A formal proof shows that the half-band control gate, without its
   result-valid term, never holds a stage-5 result
   (``make formal-hb-result``).
-- The bench's twelve runs take 92 s in a quiet bench check, declared 95 s.
+- The bench's twelve runs take 92 s in a quiet bench check (run
+  waiting-1), declared 95 s. The three locked runs that fill 512 samples
+  take 81 s of it and ``waiting`` about 2 s. In the record run, with other
+  checks beside it, they took 110 s.
 
 Targets
 ~~~~~~~
@@ -57,6 +208,61 @@ signoff-11 agree figure for figure). What 3.0.1 adds:
      - 0.010 ns slow, 0.015 ns fast (our own check)
      - signoff-11
 
+Checks
+~~~~~~
+
+``make ci`` passed on a clean clone of 2c7beb3 with an empty HOME in 14.4
+minutes (run ci-10, 11 passed). On 3.0.1 it checked the model's case files
+of both buffer depths and ran the sign-off's lock, design, bench, coverage
+and mutant checks, the 29 enable mutants of the clock gates, the three
+mutants that the run ``waiting`` must catch, the proof about the half-band
+control gate with its bad input, the testbench runs in the simulator with
+the run list reader's bad input, the output stage's own testbench, the
+four-state check of the control outputs, and the flow through placement
+with its outline, pin, floorplan and placement checks and their bad inputs,
+the equivalence proof and the early sign-off.
+
+``make releases-check`` passed on a clean clone of 7727112 (run
+releases-3, 14 passed, 39 minutes). It ran the function checks, enable
+mutants, bench, output stage testbench, four-state check and flow of 2.0,
+the function checks of 1.0, 1.1 and 1.2, the proof of the dropped-sample
+count, the bad inputs of 1.2, and the bench, four-state check and flow of
+1.0. Run signoff-11 rebuilt the final DEFs of 2.0, 1.2, 1.1 and 1.0 equal
+to the released ones.
+
+Rebuilding
+~~~~~~~~~~
+
+At 3.0.1, ``make signoff`` rebuilt releases 1.0, 1.1, 1.2 and 2.0 from a
+clean checkout and checked each final DEF against the released one,
+checked 3.0's outline reference against 2.0's DEF, built 3.0 from its RTL
+to its views and ran the sign-off command on it. Our own checks followed:
+routed timing, clock tree, outline, pins, TopMetal2, the views against the
+block, the LEF against 2.0's, the scan shift simulation, the power with the
+enable low, the grid current from the workload's activity and the clock
+arrival at the ``out_ready`` registers. Last, the final DEF was checked
+against 3.0's SHA-256. On later commits ``make signoff-3.0`` does the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+     - Time on 8 cores
+   * - ``make signoff`` at a55b947, ``make signoff-3.0`` on later commits
+     - 1.0 to 2.0 rebuilt and checked, then 3.0 from its RTL, its views, its
+       sign-off and our own checks
+     - 57 minutes (run signoff-11)
+   * - ``make r3-final``
+     - the 3.0 layout from its RTL, to the GDS
+     - about four minutes
+   * - ``make r3-handoff``, ``make r3-views``
+     - the views of 3.0, and their copy into ``views/3.0/``
+     -
+   * - ``signoff run signoff/cwd_rx_160.toml --release``
+     - the release bars on the built 3.0.1
+     - 26 minutes (run release-6)
+
 Release 3.0
 -----------
 
@@ -64,7 +270,8 @@ Release 3.0 is the 160 MHz speed grade of the block: a new layout that
 closes the core clock at 6.25 ns at the slow corner and replaces 2.0 at
 the top with the same die, signal pins and pin order. Its output buffer
 holds 512 samples in two banks, and REVISION reads 0x0300
-(:doc:`specification`, Release 3.0). It is the layout of commit b12d4de.
+(:doc:`specification`, Release 3.0, ``runs/speed-1.rst`` and
+``runs/speed-2.rst``). It is the layout of commit b12d4de.
 ``make signoff`` rebuilt 1.0, 1.1, 1.2 and 2.0 from a clean checkout of
 that commit, found each equal to its released final DEF, and built 3.0
 from its RTL. The sign-off command ended in SIGNOFF PASS on 3.0 (run
@@ -265,8 +472,35 @@ Targets
    * - port registers within 300 ps of the mean arrival
      - 90 ps, clock skew 0.175 ns
      - signoff-8
+   * - insertion delay at most 1.6 ns (our own bound)
+     - 1.596 ns at the slow corner
+     - signoff-8
+   * - registers that capture ``out_ready`` (a bound of 3.0)
+     - not checked
+     -
+   * - output buffer of 3.6 ms of samples at the output rate
+     - 256 samples, 3.67 ms at 142.86 MHz
+     - signoff-8
+   * - throughput, 2,048 enabled cycles per sample
+     - 2,048
+     - signoff-8
+   * - size of about 31,000 cells
+     - 37,253 cells, 5,336 scan flops
+     - signoff-8
+   * - die area at most 1,725,000 um2
+     - 1,714,940 um2, 56.9% utilization
+     - signoff-8
    * - DRC and LVS without waiver
      - 0 markers, LVS clean
+     - signoff-8
+   * - mutants
+     - 90%, and 95% in control
+     - signoff-8
+   * - coverage 90% of lines and branches
+     - 99.4% of lines, 97.2% of branches
+     - signoff-8
+   * - timing models against the block
+     - passes ``make r2-check-views``
      - signoff-8
 
 Open
