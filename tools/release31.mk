@@ -212,4 +212,19 @@ signoff:
 	$(MAKE) --no-print-directory r31-grid-current-activity
 	$(MAKE) --no-print-directory r31-ready-arrival
 	$(MAKE) --no-print-directory r31-cell-classes
+	$(MAKE) --no-print-directory r31-layout-check
 	@tail -1 $(R31_DIR)/signoff.log | grep -q "SIGNOFF PASS"
+
+# The rebuilt final DEF of 3.1 against the one that release 3.1 handed
+# off, for later commits; its bad input is 3.0's DEF.
+.PHONY: r31-layout-check r31-layout-check-bad
+r31-layout-check: r31-final
+	sha256sum -c release31/layout.sha256
+
+r31-layout-check-bad:
+	@test -f $(R3_ROUTE)/final.def || { echo "FAIL: $(R3_ROUTE)/final.def is missing, make r3-final first"; exit 1; }
+	@mkdir -p $(R31_DIR)/bad
+	@sed 's|  .*$$|  $(R3_ROUTE)/final.def|' release31/layout.sha256 > $(R31_DIR)/bad/layout.sha256
+	@if sha256sum --quiet -c $(R31_DIR)/bad/layout.sha256 2>/dev/null; then \
+		echo "r31-layout-check passed a layout that is not release 3.1"; exit 1; fi
+	@echo "r31-layout-check fails on $(R3_ROUTE)/final.def, as it must"
