@@ -74,6 +74,7 @@ help:
 	@echo "make r31-power-workload | r31-power-frozen | r31-grid-current-activity   own power and grid reports of 3.1"
 	@echo "make r31-cell-classes | r3-cell-classes | cell-classes-bad   standard-cell area by class of 3.1 and 3.0"
 	@echo "make ci-flow-31       the flow through placement of 3.1 with its floorplan check and early sign-off"
+	@echo "make r31-layout-check | r31-layout-check-bad   the rebuilt 3.1 final DEF against release31/layout.sha256"
 	@echo "make r2-layout-check  the rebuilt 2.0 final DEF against the released one (r2-layout-check-bad: on 1.2's)"
 	@echo "make r3-src | r3-synth | r3-floorplan | r3-place   release 3.0 in build/release3, outline and pins held to 2.0"
 	@echo "make r3-cts | r3-grt | r3-route | r3-eco | r3-final   clock tree to GDS in build/release3/route"
