@@ -13,8 +13,9 @@ SIGNOFF_FLAGS=--record`` on a clean checkout of 8642364 rebuilt 1.0 to 2.0
 and 3.0 equal to their released final DEFs, built 3.1 from its RTL, and the
 sign-off command ended in **SIGNOFF PASS** (run signoff-12, 30 passed).
 **The run with** ``--release`` **on that build ended in SIGNOFF PASS** (run
-release-7, 31 passed), and ``make ci`` passed on a clean clone in 14.8
-minutes (run ci-11).
+release-7, 31 passed), ``make ci`` passed on a clean clone in 14.8
+minutes (run ci-11), and ``make releases-check`` passed the checks of 3.0,
+2.0, 1.2, 1.1 and 1.0 on a clean clone in 42 minutes (run releases-4).
 
 For the top
 ~~~~~~~~~~~

@@ -62,3 +62,4 @@ compact-1c,route 3.1 (out_ready leaves delayed),0.118,0.0,0.127,0,0,737958,70.8,
 signoff-12,sign-off 3.1,0.118,0.0,0.127,0,0,737958,70.8,make signoff --record from a clean checkout of 8642364 in 50 minutes; 1.0 to 3.0 DEFs equal to the released ones; cwd_rx_160_compact SIGNOFF PASS (30 passed) with 29.142 mW and 1.735 m of wire; mutants 26 of 30 and 20 of 20 by the design's bench alone; bench 91 s; own checks and scan simulation pass
 ci-11,CI 3.1,,,,,,,,make ci through .ci/run on a clean clone of a120f55 with an empty HOME: 11 passed 0 failed in 889 s (14.8 minutes) beside the end of signoff-12 and the start of release-7; ci-flow-31 with the floorplan check and its two bad inputs on 3.1 and the early sign-off on 3.1's placed DEF
 release-7,release 3.1,0.118,0.0,0.127,0,0,737958,70.8,signoff --release on the build of signoff-12 (clean clone of 8642364) in 26 minutes; SIGNOFF PASS (31 passed); mutants 26 of 30 and 20 of 20 by the design's bench alone; record check 16 of 16 passed; bench 99 s beside CI and releases-check
+releases-4,earlier releases,,,,,,,,make releases-check on a clean clone of d91001d: 3.0's flow through placement with its checks and early sign-off; 2.0's function checks enable mutants bench output stage testbench four-state check and flow; the checks of 1.0 1.1 and 1.2; all pass (15 passed 0 failed) in 42 minutes beside release-7
