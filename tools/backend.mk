@@ -14,7 +14,8 @@ include flow/backend.mk
 # Constraints by mode
 # A speed grade of its own gives its functional constraints as FUNC_SDC.
 FUNC_SDC := constraints/cwd_rx_func.sdc
-mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/cwd_rx_$(1).sdc)
+MODE_SHIFT_SDC := constraints/cwd_rx_shift.sdc
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(MODE_SHIFT_SDC))
 
 ROUTE_DIR := build/route
 PLACE_DEF := build/flow/place.def
@@ -35,7 +36,7 @@ run_laypnr = $(LAYPNR) -threads $(FLOW_THREADS) -exit $(1) > $(ROUTE_DIR)/$(2).l
 
 # Content sums
 $(ROUTE_DIR)/sums/cts.sum: FORCE $(PLACE_DEF) $(BACKEND_SETTINGS) flow/cts_prepare.tcl flow/cts_repair.tcl flow/ready_skew.tcl \
-		$(FUNC_SDC) constraints/cwd_rx_shift.sdc
+		$(FUNC_SDC) $(MODE_SHIFT_SDC)
 	$(content_sum)
 $(ROUTE_DIR)/sums/grt.sum: FORCE $(ROUTE_DIR)/cts.def $(BACKEND_SETTINGS) flow/layers.tcl flow/route_repair.tcl \
 		flow/port_diodes.tcl
@@ -43,7 +44,7 @@ $(ROUTE_DIR)/sums/grt.sum: FORCE $(ROUTE_DIR)/cts.def $(BACKEND_SETTINGS) flow/l
 $(ROUTE_DIR)/sums/route.sum: FORCE $(ROUTE_DIR)/grt.txt $(BACKEND_SETTINGS)
 	$(content_sum)
 $(ROUTE_DIR)/sums/eco.sum: FORCE $(ROUTE_DIR)/route.txt $(BACKEND_SETTINGS) flow/eco.tcl \
-		$(FUNC_SDC) constraints/cwd_rx_shift.sdc
+		$(FUNC_SDC) $(MODE_SHIFT_SDC)
 	$(content_sum)
 
 # Clock tree
@@ -100,7 +101,7 @@ $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds &: $(ROUTE_DIR)/eco.txt
 # Final timing with extracted parasitics, both corners, each mode
 .PHONY: final-timing
 final-timing: $(foreach mode,$(MODES),$(ROUTE_DIR)/timing_final_$(mode).txt)
-$(ROUTE_DIR)/timing_final_%.txt: $(ROUTE_DIR)/final.def $(FUNC_SDC) constraints/cwd_rx_shift.sdc flow/route_report.tcl
+$(ROUTE_DIR)/timing_final_%.txt: $(ROUTE_DIR)/final.def $(FUNC_SDC) $(MODE_SHIFT_SDC) flow/route_report.tcl
 	STAGE_ODB=$(STAGE_RESULTS)/6_final.odb MODE_SDC=$(call mode_sdc,$*) PARASITICS=extracted \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route_report.tcl > $@.log 2>&1
 	@grep -v "^read " $@.log > $@

@@ -206,7 +206,7 @@ $(FLOW_DIR)/equivalence_place.pass: $(FLOW_DIR)/synth/cwd_rx.v $(FLOW_DIR)/place
 # constraint reaches, fails the step.
 .PHONY: timing
 timing: $(FLOW_DIR)/timing_func.txt $(FLOW_DIR)/timing_shift.txt
-$(FLOW_DIR)/timing_%.txt: $(FLOW_DIR)/place.def $(FUNC_SDC) constraints/cwd_rx_shift.sdc flow/report_timing.tcl
+$(FLOW_DIR)/timing_%.txt: $(FLOW_DIR)/place.def $(FUNC_SDC) $(MODE_SHIFT_SDC) flow/report_timing.tcl
 	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb MODE_SDC=$(call mode_sdc,$*) \
 		$(LAYPNR) -exit flow/report_timing.tcl > $@.log 2>&1
 	@grep -v "^read " $@.log > $@

@@ -57,10 +57,10 @@ views: handoff
 $(HANDOFF_DIR)/cwd_rx.gds: $(handoff_gds)
 	@mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF_DIR)/cwd_rx_%.sdc: $(FUNC_SDC) constraints/cwd_rx_shift.sdc
+$(HANDOFF_DIR)/cwd_rx_%.sdc: $(FUNC_SDC) $(MODE_SHIFT_SDC)
 	@mkdir -p $(dir $@)
 	cp $(call mode_sdc,$*) $@
-$(HANDOFF_DIR)/views_%.sdc: $(FUNC_SDC) constraints/cwd_rx_shift.sdc
+$(HANDOFF_DIR)/views_%.sdc: $(FUNC_SDC) $(MODE_SHIFT_SDC)
 	@mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" $(call mode_sdc,$*) > $@
 

@@ -195,8 +195,8 @@ ci-flow-31: r31-synth r31-place r31-timing r31-check-floorplan r31-check-floorpl
 # released DEFs, 3.0 rebuilt to its released DEF, then 3.1 from its RTL to
 # its views, its sign-off and our own checks on it. A failing sign-off does
 # not stop the checks that follow it.
-.PHONY: signoff
-signoff:
+.PHONY: signoff-3.1
+signoff-3.1:
 	$(MAKE) --no-print-directory base-check
 	$(MAKE) --no-print-directory eco1-check
 	$(MAKE) --no-print-directory eco2-check

@@ -58,7 +58,7 @@ runs/worst-paths.txt: $(foreach run,$(PATH_RUNS),$(REPORT_DIR)/paths_$(run).txt)
 # because laypnr's extraction gives a via stack too little resistance.
 PATH_SPEFS := $(HANDOFF_DIR)/cwd_rx_slow.spef $(HANDOFF_DIR)/cwd_rx_fast.spef
 $(REPORT_DIR)/paths_%.txt: $(ROUTE_DIR)/final.def $(PATH_SPEFS) scripts/worst_paths.tcl \
-		$(FUNC_SDC) constraints/cwd_rx_shift.sdc
+		$(FUNC_SDC) $(MODE_SHIFT_SDC)
 	@mkdir -p $(REPORT_DIR)
 	corner=$(word 2,$(subst _, ,$*)); \
 	ROUTED_DEF=$< READ_SPEF=$(HANDOFF_DIR)/cwd_rx_$$corner.spef CORNER=$$corner \
