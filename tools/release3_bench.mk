@@ -69,7 +69,7 @@ R3_EXTRA_DIR := $(R3_DIR)/extra_bench
 R3_EXTRA_TB := tests/top/cwd_rx_extra_tb.sv
 R3_EXTRA_TESTS := marker_response coef_reset
 R3_EXTRA_CASES := tests/cases/release3
-R3_EXTRA_VERILATOR := $(filter-out --top-module cwd_rx_tb,$(VERILATOR_FLAGS)) --top-module cwd_rx_extra_tb
+R3_EXTRA_VERILATOR = $(filter-out --top-module cwd_rx_tb,$(VERILATOR_FLAGS)) --top-module cwd_rx_extra_tb
 
 # $(1) run command, $(2) log. A run passes on BENCH PASS as its last
 # verdict, no error and exit 0.
