@@ -4,7 +4,7 @@
 
 .DEFAULT_GOAL := help
 include $(sort $(wildcard tools/*.mk))
-include mk/power.mk mk/release2.mk mk/model3.mk mk/formal.mk
+include mk/power.mk mk/release2.mk mk/model3.mk mk/model32.mk mk/formal.mk
 
 .PHONY: help
 help:
@@ -92,6 +92,8 @@ help:
 	@echo "make r3-layout-check | r3-layout-check-bad   the rebuilt 3.0 final DEF against release3/layout.sha256"
 	@echo "make ci-function-3 | ci-flow-3   the sign-off's function checks and the flow through placement of 3.0"
 	@echo "make model3 | model3-check | model3-check-bad   the 3.0 case files, both depths against the committed files"
+	@echo "make model32 | model32-check | model32-check-bad   the 3.2 cases dc_limit and dc_limit_q against the committed files"
+	@echo "make r32-dc-bench | r32-dc-bench-old   extra bench tests dc_limit and dc_limit_q on the 3.2 RTL, and their failure on 3.1's"
 	@echo "make output-bench | output-bench-2.0 | output-bench-bad | output-bench-bad-3.0   output stage testbench"
 	@echo "make r2-src           release 2.0 sources: release2/rtl and the 1.2 testbench with release2/tb.patch"
 	@echo "make r2-synth | r2-floorplan | r2-place   release 2.0 in build/release2, outline and pins held to 1.2"

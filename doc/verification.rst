@@ -21,8 +21,8 @@ the start of the case, see :doc:`interface`):
 
 where T[a] = round(32767 cos(2 pi a / 256)) is read from
 ``tests/cases/cos_table.hex`` and ``>>>`` is an arithmetic shift (rounding
-toward minus infinity). The parameters keep the magnitude of x below 32,768.
-The modulator keeps one integrator w_e, 0 at the start of the case:
+toward minus infinity). The parameters keep x from -32,768 to 32,767, and
+x = -32,768 gives an all-zeros input (``dc_limit``). The modulator keeps one integrator w_e, 0 at the start of the case:
 
    v = w_e + x, bit = 1 if v >= 0 else 0, w_e = v - 32768 if bit else v + 32768
 

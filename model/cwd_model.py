@@ -56,6 +56,10 @@ def sat24(value):
     return np.clip(value, -(1 << 23), (1 << 23) - 1)
 
 
+def sat40(value):
+    return min(max(value, -(1 << (DC_WIDTH - 1))), (1 << (DC_WIDTH - 1)) - 1)
+
+
 def stage_taps(stage):
     return 2 * UNIQUE_WORDS[stage] - 1
 
@@ -213,7 +217,6 @@ def dc_loop(samples_i, samples_q, plan):
     count = 0
     offset = [0, 0]
     out_i, out_q, k_trace = [], [], []
-    limit = 1 << (DC_WIDTH - 1)
 
     for index, pair in enumerate(zip(samples_i, samples_q)):
         if plan.bounds[index] is not None and plan.bounds[index] != (k_min, k_max):
@@ -226,11 +229,13 @@ def dc_loop(samples_i, samples_q, plan):
             count = 0
 
         k_trace.append(k)
+
+        # At k = 0 the rounding of y can take d up to half a unit past x,
+        # which is below -2^39 when x is -2^23, so d is held at its limits.
         result = []
         for channel, sample in enumerate(pair):
             error = int(sat24(rne((int(sample) << DC_FRACTION) - offset[channel], DC_FRACTION)))
-            offset[channel] += error << (DC_FRACTION - k)
-            assert -limit <= offset[channel] < limit
+            offset[channel] = sat40(offset[channel] + (error << (DC_FRACTION - k)))
             result.append(error)
         out_i.append(result[0])
         out_q.append(result[1])

@@ -59,8 +59,10 @@ def bits(case, count=None):
         return out
 
     for element in range(cm.ELEMENTS):
+        # x = -32768 is allowed as well, because the modulator then never
+        # sets a bit and gives an all-zeros input.
         x = modulator_input(case, element, count)
-        assert np.all(np.abs(x) < 32768), f"{case.name}: modulator input out of range"
+        assert np.all((x >= -32768) & (x < 32768)), f"{case.name}: modulator input out of range"
 
         # The integrator always stays in -32768..32767 and steps by x + 32768
         # modulo 65536, so it follows in closed form from a running sum.

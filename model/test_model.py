@@ -34,6 +34,10 @@ def ref_sat24(value):
     return max(-(1 << 23), min((1 << 23) - 1, value))
 
 
+def ref_sat40(value):
+    return max(-2 ** 39, min(2 ** 39 - 1, value))
+
+
 def ref_table(scale, function, address):
     return round(scale * function(2 * math.pi * address / 256))
 
@@ -171,7 +175,7 @@ def ref_dc(x_i, x_q, config):
         y = []
         for channel in range(2):
             error = ref_sat24(ref_rne(pair[channel] * 65536 - d[channel], 16))
-            d[channel] += error * 2 ** (16 - k)
+            d[channel] = ref_sat40(d[channel] + error * 2 ** (16 - k))
             y.append(error)
         out.append((y[0], y[1], k))
         count += 1
@@ -261,6 +265,12 @@ def test_stimulus_first_bits():
 
     assert stimulus.bits(Case("ones", 1, all_ones=True, dc=-30000), 8).all()
 
+    # At x = -32768 the integrator never moves, so no bit is set after the burst
+    zeros = Case("zeros", 40, burst=5, dc=-32768)
+    rows = stimulus.bits(zeros)
+    assert rows[:5].all() and not rows[5:].any()
+    assert np.array_equal(rows[:3000], np.array(ref_bits(zeros, 3000), dtype=bool))
+
     rng = random.Random(2)
     case = random_case(rng, 1)
     assert np.array_equal(stimulus.bits(case, 3000), np.array(ref_bits(case, 3000), dtype=bool))
@@ -337,6 +347,27 @@ def test_dc_loop():
     plan = cm.schedule([(0, cm.DC_CFG, 0x0202)], 200)
     out_i, _, _ = cm.dc_loop([123456] * 200, [0] * 200, plan)
     assert out_i[0] == 123456 and abs(out_i[-1]) <= 1
+
+
+def test_dc_limit():
+    top, bottom = 2 ** 39 - 1, -2 ** 39
+    assert [cm.sat40(v) for v in (top, top + 1, top + 2 ** 30, bottom, bottom - 1, bottom - 2 ** 30)] == \
+        [top, top, top, bottom, bottom, bottom]
+
+    # A K 1 step leaves half a unit in d, and at K 0 the next step takes
+    # d_I to -2^39 - 2^15 and d_Q to 2^39 + 2^15. Held at the limits, the
+    # last samples are 1 and -1. Without the limit they would be 2 and -2,
+    # and with d wrapped to 40 bits -2^23 and 2^23 - 1. Stage 5 never gives
+    # more than 2^23 - 1, from which no step passes the top, so Q takes 2^25
+    # to get there.
+    writes = [(0, cm.DC_CFG, 0x0000), (1, cm.DC_CFG, 0x0101), (2, cm.DC_CFG, 0x0000)]
+    x_i = [0, -1, -(1 << 23), -(1 << 23) + 1]
+    x_q = [1, 2, 1 << 25, (1 << 23) - 1]
+    out_i, out_q, k = cm.dc_loop(x_i, x_q, cm.schedule(writes, 4))
+    assert k == [0, 1, 0, 0]
+    assert list(out_i) == [0, -1, -(1 << 23), 1]
+    assert list(out_q) == [1, 1, (1 << 23) - 1, -1]
+    assert list(zip(out_i, out_q, k)) == ref_dc(x_i, x_q, ref_config(writes, 4))
 
 
 def test_chain():
@@ -431,6 +462,31 @@ def test_release3_case_files_current():
         deep = files[f"{name}.expect.hex"].splitlines()
         base = (gen_cases.CASES_DIR / f"{name}.expect.hex").read_text().splitlines()
         assert deep[:count + 1] == base[:count + 1], name
+
+
+def test_release32_case_files_current():
+    files = gen_cases.generate(log=lambda line: None, release32=True)
+    assert files is not None
+    assert set(files) == {f"{name}.{kind}.hex" for name in ("dc_limit", "dc_limit_q")
+                          for kind in ("param", "expect")}, sorted(files)
+    for name, text in files.items():
+        path = gen_cases.RELEASE32_CASES_DIR / name
+        assert path.exists() and path.read_text() == text, f"{name} is out of date, run make model32"
+
+    # Each case reaches the bottom in its own channel: x is -2^23 at sample
+    # 15, d is held at -2^39 after it, and sample 16 is x + 2^23. The other
+    # channel stays 0.
+    sets = coefficients.design_all()
+    outputs = []
+    for case, channel in zip(gen_cases.release32_cases(), (0, 1)):
+        result = cm.run(stimulus.bits(case), case.writes, sets)
+        x = result.stages["halfband5"][channel]
+        y = (result.i, result.q)[channel]
+        assert x[15] == -(1 << 23) and result.k[15] == 0, case.name
+        assert y[16] == x[16] + (1 << 23) == 387201, case.name
+        assert not result.stages["halfband5"][1 - channel].any(), case.name
+        outputs.append(y)
+    assert np.array_equal(outputs[0], outputs[1])
 
 
 def main():

@@ -1,4 +1,4 @@
-// Top-level testbench of cwd_rx for the output order around read responses and core resets during coefficient writes
+// Top-level testbench of cwd_rx for cases that the main testbench never makes
 `timescale 1ns/1ps
 
 module cwd_rx_extra_tb;
@@ -6,7 +6,10 @@ module cwd_rx_extra_tb;
   localparam int ELEMENTS = 32;
   localparam int FRAME = 2048;
 
+  localparam logic [11:0] ADDR_CTRL = 12'h100;
+  localparam logic [11:0] ADDR_INC_HI = 12'h102;
   localparam logic [11:0] ADDR_DC_CFG = 12'h103;
+  localparam logic [11:0] ADDR_DC_CLEAR = 12'h104;
   localparam logic [11:0] ADDR_LEVEL = 12'h106;
   localparam logic [11:0] ADDR_STEER = 12'h200;
   localparam logic [15:0] DC_CFG_RESET = 16'h0C04;
@@ -75,13 +78,49 @@ module cwd_rx_extra_tb;
   logic [31:0] fabric_random = 32'h2;
 
   // Bitstream
+  // Random, or with case_running the generator of the model's cases, which
+  // gives bit n on the falling edge before the rising edge that accepts it.
 
   bit     acquire = 1'b0;
   longint bits_accepted = 0;
 
+  bit          case_running = 1'b0;
+  logic [31:0] case_params [0:1023];
+  logic [15:0] cosine_table [0:255];
+  longint      case_bit = 0;
+  longint      modulator [ELEMENTS];
+  int unsigned tone1_phase [ELEMENTS];
+  int unsigned tone2_phase [ELEMENTS];
+
+  function automatic longint cosine(int unsigned phase);
+    return longint'($signed(cosine_table[phase[31:24]]));
+  endfunction
+
+  function automatic logic [ELEMENTS-1:0] case_bits();
+    logic [ELEMENTS-1:0] bits;
+    longint x;
+    longint v;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      x = longint'(case_params[3]) * cosine(tone1_phase[e]) + longint'(case_params[5]) * cosine(tone2_phase[e]);
+      x = (x >>> 15) + longint'($signed(case_params[6]));
+      v = modulator[e] + x;
+      bits[e] = v >= 0;
+      modulator[e] = bits[e] ? v - 32768 : v + 32768;
+      if (case_params[1][0] || case_bit < longint'(case_params[7]))
+        bits[e] = 1'b1;
+      tone1_phase[e] += case_params[2];
+      tone2_phase[e] += case_params[4];
+    end
+    case_bit++;
+    return bits;
+  endfunction
+
   always @(negedge core_clk) begin
     afe_enable <= acquire;
-    afe_bit <= xorshift(bit_random);
+    if (acquire && case_running)
+      afe_bit <= case_bits();
+    else
+      afe_bit <= xorshift(bit_random);
   end
 
   // Output monitor
@@ -635,6 +674,175 @@ module cwd_rx_extra_tb;
     end
   endtask
 
+  // DC loop at its limit
+  // The model's case of the test's own name (dc_limit on I, dc_limit_q on Q)
+  // runs through the ports with the enable and out_ready high. Its writes of
+  // frame 0 are decoded before the first bit, and those of frame m start at
+  // bit 2048(m - 1) + 1024. Every sample must equal the model's, with a
+  // marker before it exactly when the case writes a configuration register
+  // for its frame.
+
+  localparam string CASES = "tests/cases/";
+  localparam string RELEASE32_CASES = "tests/cases/release32/";
+  localparam int    CASE_SAMPLES = 64;
+
+  logic [47:0] case_expected [0:CASE_SAMPLES-1];
+  logic [15:0] case_coefficients [0:255];
+
+  function automatic bit is_configuration(logic [11:0] address);
+    return address inside {ADDR_CTRL, ADDR_INC_HI, ADDR_DC_CFG, ADDR_DC_CLEAR} ||
+           (address >= ADDR_STEER && address < ADDR_STEER + 12'd32);
+  endfunction
+
+  function automatic int signed24(logic [23:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic int samples_taken();
+    int count;
+    count = 0;
+    foreach (words[i])
+      if (!words[i].tag)
+        count++;
+    return count;
+  endfunction
+
+  task automatic test_dc_limit();
+    int          sample_total;
+    int          write_frame [$];
+    logic [11:0] write_address [$];
+    logic [15:0] write_value [$];
+    bit          marker_expected [0:CASE_SAMPLES-1];
+    logic [15:0] value;
+    int          index;
+    int          mismatches;
+    bit          marker_open;
+    word_t       word;
+    string       case_path;
+
+    // Case files
+    case_path = {RELEASE32_CASES, test_name};
+    foreach (case_params[i])
+      case_params[i] = 32'hFFFF_FFFF;
+    foreach (case_expected[i])
+      case_expected[i] = 48'hFFFF_FFFF_FFFF;
+    cosine_table[0] = 16'hFFFF;
+    case_coefficients[255] = 16'hDEAD;
+    $readmemh({case_path, ".param.hex"}, case_params);
+    $readmemh({case_path, ".expect.hex"}, case_expected);
+    $readmemh({CASES, "cos_table.hex"}, cosine_table);
+    $readmemh({CASES, "coef.hex"}, case_coefficients);
+    if (case_params[0] == 32'hFFFF_FFFF) begin
+      fail($sformatf("%s.param.hex is missing", case_path));
+      return;
+    end
+    sample_total = int'(case_params[0]);
+    if (sample_total == 0 || sample_total > CASE_SAMPLES) begin
+      fail($sformatf("%s has %0d samples, this test holds 1 to %0d", test_name, sample_total, CASE_SAMPLES));
+      return;
+    end
+    if (case_expected[sample_total - 1] === 48'hFFFF_FFFF_FFFF) begin
+      fail($sformatf("%s.expect.hex is missing or shorter than %0d samples", case_path, sample_total));
+      return;
+    end
+    if (cosine_table[0] != 16'h7FFF || case_coefficients[255] == 16'hDEAD) begin
+      fail("cos_table.hex or coef.hex is missing or short");
+      return;
+    end
+    if (case_params[1][15:8] != 0) begin
+      fail($sformatf("%s asks for the enable low in %0d/256 of cycles, this test holds it high", test_name,
+                     case_params[1][15:8]));
+      return;
+    end
+
+    // Write list, in frame order
+    for (int p = 72; p + 1 < $size(case_params) && case_params[p] != 32'hFFFF_FFFF; p += 2) begin
+      if (write_frame.size() > 0 && int'(case_params[p]) < write_frame[$])
+        fail($sformatf("%s: write of frame %0d listed after frame %0d", test_name, case_params[p], write_frame[$]));
+      write_frame.push_back(int'(case_params[p]));
+      write_address.push_back(case_params[p + 1][27:16]);
+      write_value.push_back(case_params[p + 1][15:0]);
+    end
+    foreach (marker_expected[m])
+      marker_expected[m] = 1'b0;
+    foreach (write_frame[i])
+      if (write_frame[i] < CASE_SAMPLES && is_configuration(write_address[i]))
+        marker_expected[write_frame[i]] = 1'b1;
+
+    // Coefficients and the writes of frame 0
+    out_ready = 1'b1;
+    aligned_reset();
+    wait_command_path();
+    for (int a = 0; a < 256; a++)
+      write_register(12'(a), case_coefficients[a]);
+    read_register(12'hFF, value);
+    if (value != case_coefficients[255])
+      fail($sformatf("coefficient 0ff reads %h after the load, %h written", value, case_coefficients[255]));
+    while (write_frame.size() > 0 && write_frame[0] == 0) begin
+      void'(write_frame.pop_front());
+      write_register(write_address.pop_front(), write_value.pop_front());
+    end
+    wait_taken();
+    wait_core(400);
+
+    case_bit = 0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      modulator[e] = 0;
+      tone1_phase[e] = case_params[8 + e];
+      tone2_phase[e] = case_params[40 + e];
+    end
+    words.delete();
+    word_edges.delete();
+    case_running = 1'b1;
+    start_acquisition(core_edges - release_core + 1);
+
+    while (write_frame.size() > 0) begin
+      wait_bits(longint'(write_frame[0] - 1) * FRAME + FRAME / 2);
+      void'(write_frame.pop_front());
+      write_register(write_address.pop_front(), write_value.pop_front());
+    end
+    while (samples_taken() < sample_total && bits_accepted < longint'(sample_total + 2) * FRAME)
+      after_core_edge();
+    acquire = 1'b0;
+    after_core_edge();
+    case_running = 1'b0;
+    $display("%0t %s: %0d bits accepted, %0d words taken", $realtime, test_name, bits_accepted, words.size());
+
+    // Samples and markers
+    index = 0;
+    mismatches = 0;
+    marker_open = 1'b0;
+    foreach (words[i]) begin
+      word = words[i];
+      if (!word.tag) begin
+        if (index < sample_total) begin
+          if (word.data !== case_expected[index]) begin
+            mismatches++;
+            fail($sformatf("%s sample %0d: expected I %0d Q %0d, seen I %0d Q %0d", test_name, index,
+                           signed24(case_expected[index][47:24]), signed24(case_expected[index][23:0]),
+                           signed24(word.data[47:24]), signed24(word.data[23:0])));
+          end
+          if (marker_open != marker_expected[index])
+            fail($sformatf("%s sample %0d: %s", test_name, index, marker_expected[index] ?
+                           "no marker before it, one expected" : "marker before it, none expected"));
+        end
+        index++;
+        marker_open = 1'b0;
+      end else if (word.data[47:40] == 8'h02 && word.data[39:0] == 40'h0) begin
+        if (marker_open)
+          fail($sformatf("%s: two markers before sample %0d", test_name, index));
+        marker_open = 1'b1;
+      end else begin
+        fail($sformatf("%s: tagged word %h before sample %0d is neither a marker nor asked for", test_name, word.data,
+                       index));
+      end
+    end
+    if (index < sample_total)
+      fail($sformatf("%s: %0d of %0d samples seen", test_name, index, sample_total));
+    $display("%s: %0d samples compared, %0d differ", test_name, index < sample_total ? index : sample_total,
+             mismatches);
+  endtask
+
   // Watchdog
 
   initial begin
@@ -684,6 +892,7 @@ module cwd_rx_extra_tb;
       case (test_name)
         "marker_response": test_marker_response();
         "coef_reset": test_coef_reset();
+        "dc_limit", "dc_limit_q": test_dc_limit();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
