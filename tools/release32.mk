@@ -156,6 +156,26 @@ r32-ready-arrival:
 r32-ready-arrival-bad:
 	$(MAKE) --no-print-directory $(R32_LAYOUT) ready-arrival-bad
 
+# Delay from the reset ports to cmd_ready through the clears, which must
+# end before the core domain enters reset (interface, Resets). OpenROAD
+# runs it, because laypnr has no command that times through clear pins.
+# The bad input is a limit of 1.0 ns, under the 2 ns that the layout needs.
+.PHONY: r32-reset-ready r32-reset-ready-bad
+r32-reset-ready: $(R32_DIR)/reset_ready_slow.txt $(R32_DIR)/reset_ready_fast.txt
+$(R32_DIR)/reset_ready_%.txt: $(R32_ROUTE)/final.def $(R32_DIR)/handoff/cwd_rx_%.spef scripts/reset_ready.tcl \
+		$(R32_FUNC_SDC)
+	ROUTED_DEF=$< READ_SPEF=$(R32_DIR)/handoff/cwd_rx_$*.spef CORNER=$* MODE_SDC=$(R32_FUNC_SDC) \
+		openroad -threads $(CHECK_THREADS) -exit scripts/reset_ready.tcl > $(R32_DIR)/reset_ready_$*.log 2>&1; \
+		status=$$?; grep -E "^(pass|FAIL|reset to)" $(R32_DIR)/reset_ready_$*.log | tee $@.new; \
+		[ $$status -eq 0 ] && [ $$(grep -c "^pass" $@.new) -eq 2 ] && mv $@.new $@
+
+r32-reset-ready-bad: $(R32_ROUTE)/final.def $(R32_DIR)/handoff/cwd_rx_slow.spef scripts/reset_ready.tcl
+	@if ROUTED_DEF=$< READ_SPEF=$(R32_DIR)/handoff/cwd_rx_slow.spef CORNER=slow MODE_SDC=$(R32_FUNC_SDC) \
+		RESET_READY_LIMIT=1.0 openroad -threads $(CHECK_THREADS) -exit scripts/reset_ready.tcl \
+		> $(R32_DIR)/reset_ready_bad.log 2>&1; then \
+		echo "the reset to cmd_ready check passed a limit of 1.0 ns"; exit 1; fi
+	grep -E "^FAIL: core_rst_n falls" $(R32_DIR)/reset_ready_bad.log
+
 # Worst paths of the routed layout, and before routing
 R32_PATH_FILES = $(foreach run,$(PATH_RUNS),$(R32_DIR)/reports/paths_$(run).txt)
 R32_WORST_PATHS ?= runs/worst-paths-3.2.txt
@@ -212,5 +232,7 @@ signoff:
 	$(MAKE) --no-print-directory r32-power-frozen
 	$(MAKE) --no-print-directory r32-grid-current-activity
 	$(MAKE) --no-print-directory r32-ready-arrival
+	$(MAKE) --no-print-directory r32-reset-ready
+	$(MAKE) --no-print-directory r32-reset-ready-bad
 	$(MAKE) --no-print-directory r32-cell-classes
 	@tail -1 $(R32_DIR)/signoff.log | grep -q "SIGNOFF PASS"
