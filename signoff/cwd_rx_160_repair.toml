@@ -125,12 +125,14 @@ files = ["tests/top/cwd_rx_extra_tb.sv"]
 plusargs = ["+test=marker_response +seed=1", "+test=coef_reset +seed=1", "+test=dc_limit +seed=1",
     "+test=dc_limit_q +seed=1"]
 
-# The command path around resets, with the skew of a fabric reset's clears
-# across the FIFO's word bits made by a force in the testbench
+# The command path around resets. The test of a fabric reset's skew across
+# the FIFO's word bits forces the words by their hierarchical names, which
+# the mutant runs do not have, so it runs only in make r32-command-bench.
 [[extra_bench]]
 top = "cwd_rx_command_tb"
 files = ["tests/command/cwd_rx_command_tb.sv"]
-plusargs = ["+test=fabric_reset_skew +seed=1", "+test=core_reset_ready +seed=1", "+test=reset_phases +seed=1"]
+defines = ["NO_STORAGE_FORCE"]
+plusargs = ["+test=core_reset_ready +seed=1", "+test=reset_phases +seed=1"]
 
 # Hand-off views of release 3.2, each equal to the copy that make
 # r32-handoff just wrote

@@ -717,6 +717,9 @@ module cwd_rx_command_tb;
   logic [13:0] storage_skewed [FIFO_DEPTH];
   event        skew_begin;
 
+  // The sign-off's mutant runs see the design as one flattened module, so
+  // they build the bench with NO_STORAGE_FORCE and leave this test out.
+`ifndef NO_STORAGE_FORCE
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_skew
     always @(skew_begin) begin
       logic [13:0] settled;
@@ -739,6 +742,12 @@ module cwd_rx_command_tb;
     fabric_rst_n = 1'b0;
     -> skew_begin;
   endtask
+`else
+  task automatic skewed_fabric_reset(int mode);
+    fail("fabric_reset_skew needs the force on the FIFO words, which NO_STORAGE_FORCE leaves out");
+    fabric_rst_n = 1'b0;
+  endtask
+`endif
 
   function automatic string late_bits(int mode);
     if (mode == 1)
