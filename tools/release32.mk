@@ -235,4 +235,20 @@ signoff:
 	$(MAKE) --no-print-directory r32-reset-ready
 	$(MAKE) --no-print-directory r32-reset-ready-bad
 	$(MAKE) --no-print-directory r32-cell-classes
+	$(MAKE) --no-print-directory r32-layout-check
+	$(MAKE) --no-print-directory r32-layout-check-bad
 	@tail -1 $(R32_DIR)/signoff.log | grep -q "SIGNOFF PASS"
+
+# The rebuilt final DEF of 3.2 against the one that release 3.2 handed
+# off, for later commits; its bad input is 3.1's DEF.
+.PHONY: r32-layout-check r32-layout-check-bad
+r32-layout-check: r32-final
+	sha256sum -c release32/layout.sha256
+
+r32-layout-check-bad:
+	@test -f $(R31_ROUTE)/final.def || { echo "FAIL: $(R31_ROUTE)/final.def is missing, make r31-final first"; exit 1; }
+	@mkdir -p $(R32_DIR)/bad
+	@sed 's|  .*$$|  $(R31_ROUTE)/final.def|' release32/layout.sha256 > $(R32_DIR)/bad/layout.sha256
+	@if sha256sum --quiet -c $(R32_DIR)/bad/layout.sha256 2>/dev/null; then \
+		echo "r32-layout-check passed a layout that is not release 3.2"; exit 1; fi
+	@echo "r32-layout-check fails on $(R31_ROUTE)/final.def, as it must"
