@@ -63,7 +63,19 @@ help:
 	@echo "make r2-worst-paths   worst setup and hold paths of the routed 2.0 layout, runs/worst-paths-2.0.txt"
 	@echo "make r2-gate-bad      the 25 enable mutants of 2.0, each caught by a run"
 	@echo "make signoff-2.0      1.0, 1.1 and 1.2 rebuilt and checked, then 2.0, its sign-off and our own checks"
-	@echo "make signoff          1.0 to 3.0 rebuilt and checked, then 3.1, its sign-off and our own checks"
+	@echo "make signoff          1.0 to 3.1 rebuilt and checked, then 3.2, its sign-off and our own checks"
+	@echo "make signoff-3.1      1.0 to 3.0 rebuilt and checked, then 3.1, its sign-off and our own checks"
+	@echo "make r32-src | r32-synth | r32-floorplan | r32-place   release 3.2 in build/release32, 3.1's outline"
+	@echo "make r32-cts | r32-grt | r32-route | r32-eco | r32-final   clock tree to GDS in build/release32/route"
+	@echo "make r32-final-timing | r32-backend-checks | r32-scan-sim | r32-check-views   checks of the routed 3.2 layout"
+	@echo "make r32-handoff      hand-off views of 3.2 in build/release32/handoff (r32-views: views/3.2)"
+	@echo "make r32-signoff-run  sign-off of 3.2 (SIGNOFF_FLAGS passed on)"
+	@echo "make r32-bench | r32-bench-verilator | r32-xcheck   the design's testbench and four-state check on 3.2"
+	@echo "make r32-worst-paths | r32-routed-image | r32-ready-arrival | r32-cell-classes   reports of the 3.2 layout"
+	@echo "make r32-power-workload | r32-power-frozen | r32-grid-current-activity   own power and grid reports of 3.2"
+	@echo "make r32-reset-ready | r32-reset-ready-bad   delay from the reset ports to cmd_ready on the 3.2 layout"
+	@echo "make r32-command-bench | r32-command-bench-old   command path testbench on the 3.2 RTL, and its failure on 3.1's"
+	@echo "make ci-flow-32       flow of 3.2 through placement with its checks"
 	@echo "make signoff-3.0      1.0 to 2.0 rebuilt and checked, then 3.0, its sign-off and our own checks"
 	@echo "make r31-src | r31-synth | r31-floorplan | r31-place   release 3.1 in build/release31, the compact outline"
 	@echo "make r31-cts | r31-grt | r31-route | r31-eco | r31-final   clock tree to GDS in build/release31/route"
@@ -171,28 +183,30 @@ ci-proof:
 ci-flow-2: r2-synth r2-place r2-timing r2-check-floorplan r2-check-floorplan-bad r2-pins-check-bad \
 	r2-place-checks-bad r2-equivalence r2-early
 
-# Continuous integration of the head release, 3.1
+# Continuous integration of the head release, 3.2
 # The sign-off's function checks, whose mutant check takes most of the
 # time, run beside the other steps, which run one after another. The
 # sources are copied first, so that the two never write them at once. Each
 # step stops make when it fails, so the last line is reached only when all
-# eleven have passed. The RTL and the bench of 3.1 are 3.0's, so the
-# function checks, the mutants, the proof and the bench runs are those of
-# 3.0, and the flow through placement is 3.1's. Release 3.0's flow, 2.0
+# fourteen have passed. The clock gates of 3.2 are 3.0's, so the enable
+# mutants and the mutants of the run waiting are those of 3.0. The bench,
+# the four-state check, the tests of the repairs with their runs on 3.1's
+# RTL, and the flow through placement are 3.2's. Releases 3.1 and 3.0, 2.0
 # and the frozen releases 1.0, 1.1 and 1.2 are checked by make
 # releases-check at each release.
 .PHONY: ci ci-checks ci-steps
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory model3-check
-	$(MAKE) --no-print-directory r31-src
+	$(MAKE) --no-print-directory model32-check
+	$(MAKE) --no-print-directory r32-src
 	$(MAKE) --no-print-directory -j2 ci-checks ci-steps
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 # The sign-off is called here and not through a make target with its own
 # copy of the sources, which would race with that of the steps beside it.
 ci-checks:
-	signoff run signoff/cwd_rx_160_compact.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_31
+	signoff run signoff/cwd_rx_160_repair.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_32
 
 # The steps run with their own job count: with the two parallel jobs of ci
 # the flow's stages would start side by side.
@@ -200,19 +214,28 @@ ci-steps:
 	$(MAKE) --no-print-directory -j4 r3-gate-bad
 	$(MAKE) --no-print-directory -j3 r3-waiting-bad
 	$(MAKE) --no-print-directory -j1 formal-hb-result formal-hb-result-bad
-	$(MAKE) --no-print-directory -j1 r3-bench
+	$(MAKE) --no-print-directory -j1 r32-bench
+	$(MAKE) --no-print-directory -j1 r32-dc-bench r32-dc-bench-old
+	$(MAKE) --no-print-directory -j1 r32-command-bench r32-command-bench-old
 	$(MAKE) --no-print-directory -j1 output-bench
 	$(MAKE) --no-print-directory -j1 bench-runs-bad
-	$(MAKE) --no-print-directory -j1 r3-xcheck
-	$(MAKE) --no-print-directory -j1 ci-flow-31
+	$(MAKE) --no-print-directory -j1 r32-xcheck
+	$(MAKE) --no-print-directory -j1 ci-flow-32
 
-# The earlier releases: the flow through placement of 3.0, the function
-# checks, enable mutants, bench, output stage testbench, four-state check
-# and flow through placement of 2.0, the function checks of 1.0, 1.1 and
-# 1.2, the proof of the 1.1 count, the bad inputs of 1.2, and the bench,
-# four-state check and flow through placement of 1.0
+# The earlier releases: the flow through placement of 3.1, the function
+# checks, bench and four-state check of 3.0 and 3.1, whose RTL is the same,
+# the flow through placement of 3.0, the function checks, enable mutants,
+# bench, output stage testbench, four-state check and flow through
+# placement of 2.0, the function checks of 1.0, 1.1 and 1.2, the proof of
+# the 1.1 count, the bad inputs of 1.2, and the bench, four-state check and
+# flow through placement of 1.0
 .PHONY: releases-check
 releases-check:
+	$(MAKE) --no-print-directory r31-src
+	$(MAKE) --no-print-directory ci-flow-31
+	signoff run signoff/cwd_rx_160_compact.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_31
+	$(MAKE) --no-print-directory r3-bench
+	$(MAKE) --no-print-directory r3-xcheck
 	$(MAKE) --no-print-directory ci-flow-3
 	$(MAKE) --no-print-directory ci-function-2
 	$(MAKE) --no-print-directory -j6 r2-gate-bad
@@ -228,7 +251,7 @@ releases-check:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-flow
-	@echo "releases-check: 15 passed, 0 failed"
+	@echo "releases-check: 19 passed, 0 failed"
 
 # Proof of the dropped-sample count of release 1.1 on the patched output
 # stage: it saturates at 0xFFFF, adds exactly one for each drop, and a read
