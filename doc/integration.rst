@@ -8,6 +8,49 @@ floorplan are in :doc:`specification`. The figures come from the final
 layout of release 1.0 unless they are marked as release 1.1 or 1.2 (see
 :doc:`release_notes`).
 
+Release 3.2
+-----------
+
+Release 3.2 is the repair release of 3.1, laid out again in 3.1's outline
+from the mended RTL (:doc:`specification`, Release 3.2). It drops into
+3.1's place with no change at the top: the die, the pins with their
+shapes, layers and order, and the supply shapes are 3.1's, and the sign-off
+holds them to 3.1's final DEF. For the top, these change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.1
+     - Release 3.2
+   * - REVISION
+     - 0x0300
+     - 0x0302
+   * - ``cmd_ready`` at a core reset
+     - falls up to four ``fabric_clk`` edges after the core domain enters
+       reset, and words taken meanwhile are lost
+     - falls within 2.0 ns of the fall of ``core_rst_n``, before the core
+       domain enters reset
+   * - a fabric reset while the core takes a FIFO word
+     - the core can decode a word that was never sent
+     - the core takes only words that were sent, in order
+   * - the DC-offset loop at K 0
+     - d can wrap and give one sample at -2^23
+     - d is held at -2^39
+   * - abstract
+     - ``views/3.1/cwd_rx.lef``
+     - ``views/3.2/cwd_rx.lef``, equal to 3.1's but for the antenna
+       figures of the pins
+   * - timing models, SDC and scan chains
+     - ``views/3.1``
+     - ``views/3.2``: new models and chains of the new netlist; the SDC
+       views equal 3.1's but for their comments
+
+The clock reaches the registers 1.423 ns after the pin at the slow corner
+at most, against 1.502 ns in 3.1, so a top balanced to 3.1's models should
+balance its tree again with 3.2's. The pin table of 3.1 below holds for
+3.2.
+
 Release 3.1
 -----------
 
@@ -404,7 +447,9 @@ other cell. They leave out two kinds of bound, which the top does not need
 to repeat:
 
 - the bounds on the command FIFO crossings, which start and end inside the
-  block and are met there (``set_max_delay -ignore_clock_latency``, 7 ns);
+  block and are met there (``set_max_delay -ignore_clock_latency``, 7 ns in
+  the functional mode of releases 1.0 to 2.0, 6.25 ns in that of 3.0 to 3.2,
+  and 7 ns in scan shift);
 - the bounds from the reset ports to their synchronizers (5 ns in func,
   10 ns in shift), which are met inside the block. The resets are
   asynchronous at the top, so the top only has to keep each one low for its
@@ -617,13 +662,18 @@ source, because each has its own synchronizer.
      - Synchronizer
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - two stages on both edges
+     - two stages on both edges; from 3.2 it also clears the command
+       FIFO's fabric side at once, released through two stages
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles
      - asserted at once, released through two stages
 
 What each reset clears, and how the command path clears after either one,
-is in :doc:`interface` (Resets).
+is in :doc:`interface` (Resets). From 3.2 the fall of either reset port
+reaches ``cmd_ready`` through clear pins in at most 2.0 ns at the slow
+corner. That path is not in the timing models, so a top that must know
+whether its last word was taken should stop the command stream before it
+asserts a reset.
 
 Antenna protection at the pins
 ------------------------------

@@ -169,7 +169,12 @@ unchanged until the transfer. ``out_ready`` may change at any time.
      - 0
 
 Samples leave in the order in which they were made, without gaps except for
-samples dropped at a full buffer (see below). A marker means that the next
+samples dropped at a full buffer (see below). Sample m is written into the
+output buffer at the 97th enabled ``core_clk`` edge after the edge that takes
+bit 2048m + 2047, since the data path holds its state while the enable is
+low. With the buffer empty, no word ahead of it and ``out_ready`` high, it is
+transferred 6 ``core_clk`` edges after that write, 103 edges after the last
+bit with the enable high. A marker means that the next
 sample (the next word with ``out_tag`` = 0) is the first one made with
 configuration that was written since the previous marker. Read responses leave
 in the order of their requests.
@@ -200,8 +205,8 @@ for each dropped sample and holds at 0xFFFF. A read of DROPPED returns the
 count and clears it. The read takes its value at the ``core_clk`` edge at
 which the decoder starts the read, which is the edge that loads the command
 block's response register. The decoder starts a read when it decodes the
-read's header, no earlier response is waiting for the output and no
-coefficient access is in flight. A sample dropped at that same edge is not in
+read's header, at most one earlier response has not yet appeared on
+``out_data`` and no coefficient access is in flight. A sample dropped at that same edge is not in
 the returned value. It counts toward the next read, so no drop is lost or
 counted twice between two reads. A response that has taken its value is kept
 through a fabric reset and leaves as usual, so a fabric reset loses no count.
@@ -225,7 +230,8 @@ Command stream
 
 The command stream carries 16-bit words on ``fabric_clk``. A word is
 transferred on a ``fabric_clk`` edge where ``cmd_valid`` and ``cmd_ready`` are
-both 1. Bit 15 of every word tells headers from payload words.
+both 1. The sender may change ``cmd_data`` or drop ``cmd_valid`` before a word
+is transferred. Bit 15 of every word tells headers from payload words.
 
 .. list-table:: Command words
    :header-rows: 1
@@ -248,7 +254,8 @@ both 1. Bit 15 of every word tells headers from payload words.
 
 A read packet is one header. A write packet is a header followed by two
 payload words: the first carries bits 15:8 of the value and the second bits
-7:0. The write takes effect when its second payload word is decoded.
+7:0. The write takes effect when its second payload word is decoded, except
+that a clear of OVERFLOW acts at the next edge (see Collisions).
 
 Framing rules:
 
@@ -261,9 +268,10 @@ Framing rules:
 Words that cwd_rx has taken pass through an 8-word FIFO into the core domain
 and are decoded there in order. ``cmd_ready`` is 0 while that FIFO is full,
 while either domain is in reset and while the command path clears after a
-reset. The FIFO fills when the decoder waits, which it does while a read
-response waits for the output or a coefficient access waits for an idle cycle
-of the coefficient bank.
+reset. The command path holds up to two read responses that have not yet
+appeared on ``out_data``. While it holds two, or while a coefficient access
+waits for an idle cycle of the coefficient bank, the decoder waits and the
+FIFO fills. The decoder holds one word besides the FIFO's eight.
 
 A word is decoded at the fifth ``core_clk`` edge after the ``fabric_clk``
 edge that transfers it, unless the decoder waits or an earlier word is still
@@ -342,7 +350,7 @@ them are ignored, as are writes to read-only registers.
    * - 0x109
      - REVISION
      - read
-     - 0x0300
+     - 0x0302
      - ``[15:8]`` major and ``[7:0]`` minor release number (release 1.2 on)
    * - 0x200 to 0x21F
      - STEER
@@ -358,9 +366,9 @@ is taken as K_MIN. DC_CFG reads back what was written.
 
 Release number (release 1.2 on). REVISION reads the major release number in
 ``[15:8]`` and the minor release number in ``[7:0]`` of the function, the
-RTL that the die carries: 0x0300 in releases 3.0 and 3.1, 0x0200 in release
-2.0 and 0x0102 in release 1.2. Release 3.1 is a new layout of 3.0's RTL, so
-it reads 0x0300 like 3.0. It reads the same after either reset, with the
+RTL that the die carries: 0x0302 in release 3.2, 0x0300 in releases 3.0 and
+3.1, 0x0200 in release 2.0 and 0x0102 in release 1.2. Release 3.1 is a new
+layout of 3.0's RTL, so it reads 0x0300 like 3.0. It reads the same after either reset, with the
 enable low and behind any other access. A write to it is ignored and changes
 no other register.
 
@@ -431,7 +439,9 @@ never sees a mixed increment.
 
 Coefficient words can be written and read at any time, also during
 acquisition. A write to the set in use mixes old and new coefficients in the
-outputs that it meets, and the result is not defined. A set that was never
+outputs that it meets, and the result is not defined. A set replaced at a
+boundary may be written once the marker of that boundary has appeared on
+``out_data``. A set that was never
 written gives undefined outputs.
 
 Collisions
@@ -455,8 +465,10 @@ Collisions
    * - DC_CLEAR while the enable is low
      - held, and applied at the first boundary that the rules above give
        (d = 0, k = K_MIN)
-   * - overflow and a write of 1 to OVERFLOW in one cycle
-     - OVERFLOW stays 1 (set wins)
+   * - a sample dropped near a write of 1 to OVERFLOW
+     - the write clears OVERFLOW at the edge after the one at which it is
+       decoded, and a drop at that edge sets it (set wins), so a drop at the
+       decode edge itself is cleared
    * - read response and sample ready in one cycle
      - the response goes first
    * - sample arrives at a full buffer while a transfer completes
@@ -484,13 +496,15 @@ Collisions
        is answered only if its response leaves before the reset takes effect
    * - engine and command access the coefficient bank in one cycle
      - the engine goes first; the command waits for a cycle without an engine
-       access, frozen cycles included
+       access, frozen cycles included, which is at most 12 ``core_clk`` cycles
+       (the engine's longest run of reads)
 
 Resets
 ------
 
 Each reset is active low and may start at any time. Its minimum length is
-given in the table. A shorter pulse may be missed.
+given in the table. A shorter pulse may be missed, and one on ``core_rst_n``
+may clear the command path without resetting the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -511,26 +525,34 @@ given in the table. A shorter pulse may be missed.
 
 The core reset takes effect two ``core_clk`` edges after ``core_rst_n`` falls
 and ends two edges after it rises, because both its assertion and its release
-pass through a synchronizer. Synchronizing the assertion keeps the pins of the
+pass through a synchronizer. The third ``core_clk`` edge after ``core_rst_n``
+rises is the first that can take a bit. Synchronizing the assertion keeps the pins of the
 coefficient bank still when the reset starts, so a write in progress either
 completes or is cancelled, and never lands at another address. The fabric reset
 takes effect at once and ends two ``fabric_clk`` edges after ``fabric_rst_n``
 rises.
 
-A reset of either domain clears the command path. ``cmd_ready`` is 0 while the
-fabric domain is in reset, from at most four ``fabric_clk`` edges after the
-core domain enters reset, and until the clear that follows either reset has
-completed. The clear ends at most 16 ``fabric_clk`` cycles after the later of
-the two port resets has risen. That bound allows for a metastable first stage
-at each of the synchronizers that the clear passes. Words taken before the
-reset and not yet decoded are discarded. Because ``cmd_ready`` falls a few
-fabric edges after a core reset starts, a word taken in those edges may be
-discarded too, and the sender must repeat any packet that it sent while the
-core was in reset.
+A reset of either domain clears the command path. ``cmd_ready`` falls
+within 2.0 ns of the fall of either reset port (slow corner), well before the
+core domain enters reset, and stays 0 until the clear that follows has
+completed, so no word is taken while either domain is in reset. The clear
+ends at most 16 ``fabric_clk`` cycles after the later of the two port resets
+has risen. That bound allows for a metastable first stage at each of the
+synchronizers that the clear passes. Words taken before the reset and not
+yet decoded are discarded, and so is a word transferred at a ``fabric_clk``
+edge that comes less than 2.0 ns after a reset port falls, so the sender
+must repeat a packet that was in flight when the reset started.
 
-After a fabric reset the FIFO entries read as a write header to the unused
-address 0xFFF, so a word that the core takes just after the reset ends a
-packet in progress instead of completing a write.
+A reset leaves the words in the FIFO as they are and empties it through its
+pointers. A word that the core takes before it sees the clear is therefore
+one that was sent, in its place in the stream, and it can at most complete
+the packet as it was sent.
+
+Releases 1.0 to 3.1 keep two faults here (:doc:`release_notes`, Release 3.2).
+Their ``cmd_ready`` falls up to four ``fabric_clk`` edges after the core
+domain enters reset, and a word taken in those edges is lost. Their fabric
+reset clears the FIFO's words while the core may be taking one, so the core
+can decode a word that was never sent.
 
 ``out_valid`` is 0 while the core domain is in reset, and a word that was on
 the output is lost. The first sample after a core reset is sample 0 of the new

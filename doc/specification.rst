@@ -28,6 +28,9 @@ are used throughout.
 ``sat24(v)``
    v limited to the range -2^23 to 2^23 - 1.
 
+``sat40(v)``
+   v limited to the range -2^39 to 2^39 - 1.
+
 Accepted bits
 ~~~~~~~~~~~~~
 
@@ -155,24 +158,28 @@ The loop keeps an estimate d_I, d_Q for each channel, with 24 integer and 16
 fraction bits (40 bits), and one shared step exponent k. For each stage-5
 output x (I and Q alike):
 
-   y = sat24(rne(2^16 x - d, 16)),  d := d + 2^(16 - k) y
+   y = sat24(rne(2^16 x - d, 16)),  d := sat40(d + 2^(16 - k) y)
 
-y is written to the output buffer. d is limited to 40 bits, which it cannot
-leave, because each step moves it towards x. With k at most 16 the update is
-exact. The step exponent adapts:
+y is written to the output buffer. sat40 holds d at -2^39 and 2^39 - 1. With
+k at most 16 the update is otherwise exact. Each step moves d towards x, but
+at k = 0 the rounded y can take it past x by up to half a unit (2^15), so a
+full-scale x can push d against a limit. Releases 1.0 to 3.1 let d wrap
+there instead (:doc:`release_notes`, Release 3.2). The step exponent adapts:
 
 - after a core reset and at a DC clear, d_I = d_Q = 0, k = K_MIN and the step
   count is 0;
 - after each sample the step count rises by 1; when it reaches 16 and k is
   below K_MAX, k rises by 1 and the count returns to 0;
 - when bounds that differ from those in force apply, k is limited to the range
-  K_MIN .. K_MAX and the count returns to 0 (rewriting the same bounds changes
-  nothing).
+  K_MIN .. K_MAX and the count returns to 0. The bounds are compared as taken,
+  after the limits of the interface, so rewriting K_MAX 16 as 20 changes
+  nothing.
 
 A clear or new bounds applied at the boundary of frame m act before sample m.
 When both apply at one boundary, the bounds come first and then the clear, so
 k restarts at the new K_MIN. After a core reset k is 4, the reset value of
-K_MIN. K_MIN and K_MAX are limited as :doc:`interface` says.
+K_MIN, and bounds that apply to frame 0 limit k = 4 like any new bounds.
+K_MIN and K_MAX are limited as :doc:`interface` says.
 
 A step input makes every half-band stage overshoot by about 1%, so a
 full-scale step (all ones) saturates each stage's output for a few samples.
@@ -1973,3 +1980,42 @@ macro. 11 of the 96 read registers sit on the far side of their bank (6 in
 
 The starting utilization of 66.0% departs from the requirements' 53%,
 which this die cannot give 3.0's cells. The departure is listed as open.
+
+Release 3.2
+-----------
+
+Release 3.2 repairs three faults that releases 1.0 to 3.1 share, and is
+3.1 laid out again from synthesis with the mended RTL. The outline, the
+pins, the grid and the layout settings are 3.1's, so 3.2 takes 3.1's place
+at the top unchanged.
+
+- The DC-offset loop holds d inside its 40 bits (sat40 above, in both
+  channels). At k = 0 the rounded y can take d below -2^39, where the
+  40-bit add of 3.1 wraps it to about +2^39 and the next sample comes out
+  at -2^23 instead of its value.
+- The eight words of the command FIFO have no reset. In 3.1 a fabric reset
+  cleared them asynchronously while the core could be loading one, and a
+  core edge inside the spread of the clears took a word that was never
+  sent. Now a reset leaves the words still and the pointers empty the FIFO.
+- The reset synchronizer of the FIFO's fabric side takes ``fabric_rst_n``
+  and ``core_rst_n`` together, so ``cmd_ready`` falls as soon as either
+  port falls and the clear handshake starts again from the core's next
+  acknowledge. In 3.1 ``cmd_ready`` learned of a core reset only through
+  the core's state synchronized back, up to four fabric edges after the
+  core domain had entered reset, so words taken then were lost.
+
+REVISION reads 0x0302. The RTL is ``release3/rtl`` with the four files of
+``release32/rtl`` (``cwd_dc_canceller``, ``cwd_cmd_fifo``, ``cwd_rx`` and
+``cwd_command``) in place of their namesakes. The layout settings are
+``release32/config.mk`` on top of 3.1's, and the constraints
+``constraints/cwd_rx_32_func.sdc`` and ``constraints/cwd_rx_32_shift.sdc``
+differ from 3.1's only in their comments. The sign-off configuration
+``cwd_rx_160_repair`` takes the locked limits of the compact outline and
+holds the ports, the pin shapes, the pin order and the outline to 3.1's
+final DEF (``[frozen]``).
+
+The mends add about 225 cells to synthesis, mostly the limit of the two
+41-bit sums, and change the 112 storage flops to flops without reset. The
+54 spare clusters of 3.1 could not give that as a metal change, so 3.2 is a
+new run of 3.1's flow from its RTL rather than an ECO on 3.1's database.
+
