@@ -727,3 +727,67 @@ design's testbench caught 26 of 30 mutants and 20 of 20 in control, with
 coverage of 99.6% of lines and 98.2% of branches, and its twelve runs took
 91 s. The gate-level runs of the sign-off and our scan shift simulation
 ran on 3.1's routed netlist and passed.
+
+Release 3.2
+-----------
+
+Release 3.2 mends three faults of 3.1's RTL, and each has a test of its own
+that fails on 3.1's RTL and passes on 3.2's. The design's testbench is
+3.0.1's with ``release32/tb.patch``, which only makes the run ``revision``
+expect 0x0302.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - On 3.1's RTL
+   * - d wraps below -2^39 at k = 0
+     - ``dc_limit`` and ``dc_limit_q`` in ``tests/top`` (cases of the model
+       in ``tests/cases/release32``)
+     - sample 16 is -8,388,608 on the channel in use, against 387,201
+   * - a fabric reset changes a FIFO word under the core's read
+     - ``fabric_reset_skew`` in ``tests/command``, with the clear of bit 13
+       made 1 ns later than that of bits 12:0, and the reverse
+     - coefficient 0x023 reads 0x12FF after a write of 0x1234
+   * - ``cmd_ready`` takes words while the core domain is in reset
+     - ``core_reset_ready`` in ``tests/command``
+     - ``cmd_ready`` is 1 at a fabric edge 19.8 ns after ``core_rst_n`` fell
+
+``make r32-dc-bench`` and ``make r32-command-bench`` run the tests on 3.2's
+RTL in the simulator and in Verilator. ``make r32-dc-bench-old`` and ``make
+r32-command-bench-old`` pass only if each test fails on 3.1's RTL with its
+own first message, and CI runs all four. The command path testbench also
+sweeps both resets over each other's phases (``reset_phases``) and starts
+some runs from a random state. Its longest clear after a reset is 9
+``fabric_clk`` cycles at 6.25 ns and 10 at 7 ns, against the bound of 16.
+
+The two DC cases take the stimulus of the fault's description: all ones on
+every element for seven frames, K 16 with a DC clear at frame 1, K 0 from
+frame 5, then all zeros. x reaches -2^23 at sample 15, and the step takes d
+below -2^39. The model gives x = -4,096,670 at sample 14 and
+-8,001,407 at sample 16, and y = 387,201 at sample 16. The description of
+the fault gave -4,098,997, -7,990,759 and 397,849 for the same three
+figures, which no reading of its stimulus tried here reproduced (other
+start and end frames of the ones, 64-bit shifts of the step, and all eight
+coefficient sets). Its sample 15 and 3.1's sample 16 (-8,388,608) agree
+with the model. The upper limit 2^39 - 1 cannot be reached, because d never
+rises more than half a unit above 2^16 x and x is at most 2^23 - 1. Only
+the model's unit test drives it, with an input beyond 24 bits, so the
+RTL's upper clamp is not reached by any bench.
+
+A simulation without delays clears all bits of a FIFO word at once, so the
+fabric reset fault shows only with the force on the words. The sign-off's
+mutant runs flatten the design, where those names do not exist, so the
+sign-off runs the command path testbench without the force
+(``NO_STORAGE_FORCE``) and only ``core_reset_ready`` and ``reset_phases``.
+
+``make r32-reset-ready`` follows the fall of each reset port through the
+clear pins to ``cmd_ready`` on the routed layout. The core domain enters
+reset no sooner than one core period after ``core_rst_n`` falls, so that
+period is the limit, and the layout needs 1.996 ns at the slow corner.
+A word that the sender transfers at a ``fabric_clk`` edge within that time
+after a reset port falls is discarded, which the interface states. A
+simulation without delays cannot show that window. A pulse on
+``core_rst_n`` shorter than its minimum can clear the command path without
+resetting the core domain, and the interface states that too.
