@@ -63,3 +63,9 @@ signoff-12,sign-off 3.1,0.118,0.0,0.127,0,0,737958,70.8,make signoff --record fr
 ci-11,CI 3.1,,,,,,,,make ci through .ci/run on a clean clone of a120f55 with an empty HOME: 11 passed 0 failed in 889 s (14.8 minutes) beside the end of signoff-12 and the start of release-7; ci-flow-31 with the floorplan check and its two bad inputs on 3.1 and the early sign-off on 3.1's placed DEF
 release-7,release 3.1,0.118,0.0,0.127,0,0,737958,70.8,signoff --release on the build of signoff-12 (clean clone of 8642364) in 26 minutes; SIGNOFF PASS (31 passed); mutants 26 of 30 and 20 of 20 by the design's bench alone; record check 16 of 16 passed; bench 99 s beside CI and releases-check
 releases-4,earlier releases,,,,,,,,make releases-check on a clean clone of d91001d: 3.0's flow through placement with its checks and early sign-off; 2.0's function checks enable mutants bench output stage testbench four-state check and flow; the checks of 1.0 1.1 and 1.2; all pass (15 passed 0 failed) in 42 minutes beside release-7
+repair-1a,place 3.2 (first reset mend),-0.109,,,,,,,a separate core reset synchronizer on fabric_clk ANDed after the fabric one; synthesis warned that the two register outputs could pulse the reset of the FIFO's fabric side (SV-265); placed and not routed
+repair-1b,route 3.2,0.034,0.0,0.125,0,0,737350,70.7,the reset ports ANDed ahead of the one fabric reset synchronizer; 40098 cells from synthesis; worst setup a read of output bank 1 with its register below the bank; cmd_ready 1.996 ns after a reset port at the slow corner (own); the released layout
+signoff-13,sign-off 3.2,0.034,0.0,0.125,0,0,737350,70.7,make signoff --record from a clean checkout of 2e9d5a8 in 40 minutes; 1.0 to 3.1 DEFs equal to the released ones; cwd_rx_160_compact-repair SIGNOFF PASS (30 passed) with 28.702 mW and 1.718 m of wire; mutants 26 of 30 and 19 of 20 by the design's bench alone; own checks and scan simulation pass; 3.2 DEF equal to release32/layout.sha256
+ci-12,CI 3.2,,,,,,,,make ci through .ci/run on a clean clone of 2e9d5a8 with an empty HOME: 14 passed 0 failed in 710 s (11.8 minutes) beside the start of signoff-13; the tests of the three repairs pass on 3.2 and fail on 3.1 at their own messages
+releases-5,earlier releases,,,,,,,,make releases-check on a clean clone of 14edbe9: 3.1's flow through placement and function checks; 3.0's bench four-state check and flow through placement; 2.0's function checks enable mutants bench output stage testbench four-state check and flow; the checks of 1.0 1.1 and 1.2; all pass (19 passed 0 failed) in 43 minutes beside signoff-13 and release-8
+release-8,release 3.2,0.034,0.0,0.125,0,0,737350,70.7,signoff --release on the build of signoff-13 (clean clone of 2e9d5a8) in 18 minutes; SIGNOFF PASS (31 passed); mutants 26 of 30 and 19 of 20 by the design's bench alone; record check 16 of 16 passed; signoff lock in the working checkout passes (35 files)

@@ -83,3 +83,17 @@ cwd_rx_160_compact,setup_slack_ns,0.117795
 cwd_rx_160_compact,synth_cells,39878
 cwd_rx_160_compact,timed_endpoints,40167
 cwd_rx_160_compact,wire_length_um,1.73493e+06
+cwd_rx_160_compact-repair,bench_cycles_per_sample,2048
+cwd_rx_160_compact-repair,cell_area_um2,737350
+cwd_rx_160_compact-repair,core_area_um2,1.48276e+06
+cwd_rx_160_compact-repair,die_area_um2,1.54205e+06
+cwd_rx_160_compact-repair,excepted_endpoints,11336
+cwd_rx_160_compact-repair,exceptions,19
+cwd_rx_160_compact-repair,hold_slack_ns,0.125288
+cwd_rx_160_compact-repair,max_delays_ns,28.25
+cwd_rx_160_compact-repair,period_ns,6.25
+cwd_rx_160_compact-repair,power_mw,28.7021
+cwd_rx_160_compact-repair,setup_slack_ns,0.033906
+cwd_rx_160_compact-repair,synth_cells,40098
+cwd_rx_160_compact-repair,timed_endpoints,39943
+cwd_rx_160_compact-repair,wire_length_um,1.71767e+06
