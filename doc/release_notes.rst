@@ -1,6 +1,126 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 is the repair release of 3.1, the layout of commit 2e9d5a8. It
+mends three faults that releases 1.0 to 3.1 share, and it is 3.1's flow run
+again from the mended RTL in 3.1's outline, with 3.1's pins and grid
+(:doc:`specification`, Release 3.2). REVISION reads 0x0302. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of 2e9d5a8 rebuilt 1.0 to
+3.1 equal to their released final DEFs, built 3.2 from its RTL, and the
+sign-off command ended in **SIGNOFF PASS** (run signoff-13, 30 passed).
+**The run with** ``--release`` **on that build ended in SIGNOFF PASS** (run
+release-8, 31 passed), ``make ci`` passed on a clean clone in 11.8 minutes
+(run ci-12), and ``make releases-check`` passed the checks of 3.1, 3.0,
+2.0, 1.2, 1.1 and 1.0 on a clean clone in 43 minutes (run releases-5).
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault of 1.0 to 3.1
+     - Seen at the ports
+     - Mend in 3.2
+   * - The DC-offset loop adds its step to d in 40 bits, and at K 0 the
+       rounded step can take d below -2^39, where it wraps to about +2^39
+     - one sample at -8,388,608 after a full-scale stretch at K 0 (sample
+       16 of ``dc_limit``, whose value is 387,201)
+     - d := sat40(d + 2^(16-k) y) in both channels
+   * - A fabric reset clears the eight FIFO words asynchronously while the
+       core may be loading one
+     - the core can decode a word that was never sent, for example a write
+       of 0x12FF for a sent 0x1234, or answer a read that nobody sent
+     - the words keep no reset, and the pointers empty the FIFO
+   * - ``cmd_ready`` learns of a core reset only through the core's state
+       synchronized back
+     - ``cmd_ready`` stays 1 up to four ``fabric_clk`` edges after the core
+       domain enters reset, and once for a cycle during the clear after a
+       fabric reset, and the words taken then are lost
+     - the fabric side's reset synchronizer takes both reset ports, so
+       ``cmd_ready`` falls within 2.0 ns of either port's fall and stays 0
+       until the clear that follows has completed
+
+The interface, the specification and the integration notes give the new
+rules, and state where they were wrong or silent for every release: the
+decoder waits behind two outstanding read responses, a write of 1 to
+OVERFLOW clears it one edge after its decode edge, the FIFO crossing
+bounds of each grade, the first edge that takes a bit after a core reset,
+how DC bounds are compared, the output latency (97 enabled edges to the
+buffer, 103 to the transfer with the enable high), when a replaced
+coefficient set may be written, the sender's freedom before a transfer, and
+the longest wait of a coefficient access (12 cycles).
+
+For the top
+~~~~~~~~~~~
+
+Nothing changes at the top's side of the boundary: the die, the pins with
+their shapes and order, and the supply shapes are 3.1's (sign-off
+``frozen`` against 3.1's final DEF), and ``views/3.2/cwd_rx.lef`` equals
+3.1's but for the antenna figures of the pins. The timing models, the SDC
+views (3.1's with new comments) and the scan chains are new. The core clock
+reaches the registers at most 1.423 ns after the pin at the slow corner,
+against 1.502 ns in 3.1, so a top balanced to 3.1's models should balance
+its tree again. A sender no longer has to repeat words that it sent while
+the core was in reset, but a word transferred less than 2.0 ns after a
+reset port falls is still discarded (:doc:`interface`, Resets).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.2 (signoff-13)
+     - Release 3.1 (signoff-12)
+   * - worst setup, slow corner
+     - +0.034 ns
+     - +0.118 ns
+   * - worst hold, fast corner
+     - +0.125 ns
+     - +0.127 ns
+   * - workload power (goal 30.0 mW)
+     - 28.70 mW
+     - 29.14 mW
+   * - routed wire
+     - 1.718 m
+     - 1.735 m
+   * - standard cells
+     - 737,350 um2
+     - 737,958 um2
+   * - static drop, sign-off
+     - 0.056% (0.67 mV)
+     - 0.052% (0.62 mV)
+   * - static drop, our own grid script
+     - 0.281% (3.033 mV)
+     - 0.252% (2.724 mV)
+   * - clock tree: port register spread, skew, insertion
+     - 0.107, 0.213 and 1.423 ns
+     - 0.138, 0.261 and 1.502 ns
+   * - ``cmd_ready`` after a reset port falls (own, slow corner)
+     - 1.996 ns
+     - four ``fabric_clk`` edges after the core domain enters reset
+   * - mutants by the design's testbench
+     - 26 of 30, 19 of 20 in control
+     - 26 of 30, 20 of 20 in control
+
+Open
+~~~~
+
+- The worst setup path is a read of output bank 1 whose capture register
+  sits below the bank, the class that moves by about 0.15 ns with routing.
+- The model does not reproduce the figures that the description of the DC
+  fault gave for its stimulus (387,201 against 397,849 at sample 16), and
+  the upper limit of d cannot be reached.
+- The fabric reset's skew test runs in our own targets and CI only, and
+  one control mutant (``running`` without its reset) is argued, not
+  proved, to change no output.
+- The starting utilization stays at 66.0% against the requirements' 53%.
+
 Release 3.1
 -----------
 

@@ -2014,8 +2014,49 @@ differ from 3.1's only in their comments. The sign-off configuration
 holds the ports, the pin shapes, the pin order and the outline to 3.1's
 final DEF (``[frozen]``).
 
-The mends add about 225 cells to synthesis, mostly the limit of the two
+The mends add about 220 cells to synthesis, mostly the limit of the two
 41-bit sums, and change the 112 storage flops to flops without reset. The
 54 spare clusters of 3.1 could not give that as a metal change, so 3.2 is a
 new run of 3.1's flow from its RTL rather than an ECO on 3.1's database.
 
+
+As built
+~~~~~~~~
+
+The layout kept every setting of 3.1 (run repair-1b, ``runs/repair-1.rst``),
+and the record run signed it off from a clean checkout (run signoff-13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.2 (run signoff-13)
+     - 3.1 (run signoff-12)
+   * - cells from synthesis
+     - 40,098
+     - 39,878
+   * - standard cells, utilization with the macros
+     - 737,350 um2, 70.7%
+     - 737,958 um2, 70.8%
+   * - worst setup, slow corner
+     - +0.034 ns, a read of output bank 1
+     - +0.118 ns, a read of output bank 0
+   * - worst hold, fast corner
+     - +0.125 ns
+     - +0.127 ns
+   * - workload power
+     - 28.70 mW
+     - 29.14 mW
+   * - routed wire
+     - 1.718 m
+     - 1.735 m
+   * - clock tree, slow corner (own report)
+     - insertion 1.423 ns, skew 0.213 ns, port registers 0.107 ns
+     - 1.502, 0.261 and 0.138 ns
+   * - ``cmd_ready`` after a reset port falls, slow corner (own check)
+     - 1.996 ns
+     - four ``fabric_clk`` edges after the core domain enters reset
+
+The worst setup path belongs to the class that 3.1 named: an SRAM read
+whose capture register sits on the far side of its bank. It lands at
++0.034 ns here, and no run tried to move it.

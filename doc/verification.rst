@@ -791,3 +791,11 @@ after a reset port falls is discarded, which the interface states. A
 simulation without delays cannot show that window. A pulse on
 ``core_rst_n`` shorter than its minimum can clear the command path without
 resetting the core domain, and the interface states that too.
+
+In the record run signoff-13 the design's testbench caught 26 of 30
+mutants and 19 of 20 in control, with coverage of 99.2% of lines and 97.6%
+of branches. The surviving control mutant keeps ``running`` of the FIFO's
+core side from its reset. A core reset now also resets the fabric side, so
+both pointers stand at 0 until the clear handshake has run, and no
+sequence of the interface's resets can show the mutant at a port. That
+argument was not proved.
