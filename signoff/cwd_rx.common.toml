@@ -74,7 +74,7 @@ reason = "four-phase clear handshake of the command path, and the core reset sta
 [[crossing]]
 scheme = "qualified"
 from = ["u_command.u_fifo.storage*"]
-reason = "FIFO words, read by the core only once the synchronized write pointer shows them"
+reason = "FIFO words, read by the core only once the synchronized write pointer shows them; a fabric reset also clears them at once, while the core may be reading one, a fault of releases 1.0 to 3.1 that release 3.2 mends"
 
 [[inserted]]
 hold = { scan_en = 0 }
