@@ -526,11 +526,11 @@ may clear the command path without resetting the core domain.
 The core reset takes effect two ``core_clk`` edges after ``core_rst_n`` falls
 and ends two edges after it rises, because both its assertion and its release
 pass through a synchronizer. The third ``core_clk`` edge after ``core_rst_n``
-rises is the first that can take a bit. Synchronizing the assertion keeps the pins of the
-coefficient bank still when the reset starts, so a write in progress either
-completes or is cancelled, and never lands at another address. The fabric reset
-takes effect at once and ends two ``fabric_clk`` edges after ``fabric_rst_n``
-rises.
+rises is the first that can take a bit. Synchronizing the assertion keeps the
+pins of the coefficient bank still when the reset starts, so a write in
+progress either completes or is cancelled, and never lands at another address.
+The fabric reset takes effect at once and ends two ``fabric_clk`` edges after
+``fabric_rst_n`` rises.
 
 A reset of either domain clears the command path. ``cmd_ready`` falls
 within 2.0 ns of the fall of either reset port (slow corner), well before the
