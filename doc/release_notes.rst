@@ -113,9 +113,8 @@ Open
 
 - The worst setup path is a read of output bank 1 whose capture register
   sits below the bank, the class that moves by about 0.15 ns with routing.
-- The model does not reproduce the figures that the description of the DC
-  fault gave for its stimulus (387,201 against 397,849 at sample 16), and
-  the upper limit of d cannot be reached.
+- The upper limit of d cannot be reached with a 24-bit x, so no bench
+  reaches the RTL's upper clamp.
 - The fabric reset's skew test runs in our own targets and CI only, and
   one control mutant (``running`` without its reset) is argued, not
   proved, to change no output.

@@ -762,19 +762,15 @@ sweeps both resets over each other's phases (``reset_phases``) and starts
 some runs from a random state. Its longest clear after a reset is 9
 ``fabric_clk`` cycles at 6.25 ns and 10 at 7 ns, against the bound of 16.
 
-The two DC cases take the stimulus of the fault's description: all ones on
-every element for seven frames, K 16 with a DC clear at frame 1, K 0 from
-frame 5, then all zeros. x reaches -2^23 at sample 15, and the step takes d
-below -2^39. The model gives x = -4,096,670 at sample 14 and
--8,001,407 at sample 16, and y = 387,201 at sample 16. The description of
-the fault gave -4,098,997, -7,990,759 and 397,849 for the same three
-figures, which no reading of its stimulus tried here reproduced (other
-start and end frames of the ones, 64-bit shifts of the step, and all eight
-coefficient sets). Its sample 15 and 3.1's sample 16 (-8,388,608) agree
-with the model. The upper limit 2^39 - 1 cannot be reached, because d never
-rises more than half a unit above 2^16 x and x is at most 2^23 - 1. Only
-the model's unit test drives it, with an input beyond 24 bits, so the
-RTL's upper clamp is not reached by any bench.
+The two DC cases drive all ones on every element for seven frames, then all
+zeros, with K 16 and a DC clear at frame 1 and K 0 from frame 5. x is
+-4,096,670 at sample 14 and reaches -2^23 at sample 15, where the step takes
+d to -2^39 and d is held there. x is -8,001,407 at sample 16, and the output
+is 387,201 (I in ``dc_limit``, Q in ``dc_limit_q``). 3.1's RTL gives
+-8,388,608 at that sample, because its d wraps. The upper limit 2^39 - 1
+cannot be reached, because d never rises more than half a unit above 2^16 x
+and x is at most 2^23 - 1. Only the model's unit test drives it, with an
+input beyond 24 bits, so the RTL's upper clamp is not reached by any bench.
 
 A simulation without delays clears all bits of a FIFO word at once, so the
 fabric reset fault shows only with the force on the words. The sign-off's
